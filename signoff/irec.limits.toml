@@ -111,3 +111,12 @@ max    = 40
 [[goal]]
 figure = "bench_max_turnaround_cycles"  # subpartition turnaround
 max    = 10
+
+# -----------------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# -----------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"                 # 259.200 x 207.360 um, 47% of the frozen scan netlist
+min    = 53747.0
+max    = 53748.5
