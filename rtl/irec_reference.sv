@@ -590,10 +590,12 @@ module irec_reference
   assign lazy_left_hit    = 36'hF << lazy_left_unit;
   assign lazy_left_valid  = left_chunk_valid && request_x[4:0] == 5'd0;
 
+  // Each entry is assigned once by a fixed index, so that no reader of the
+  // RTL takes the rotation for a latch.
   always_comb begin
-    for (int m = 0; m < 4; m++) begin
-      lazy_above[2'(m) + lazy_above_unit[1:0]] = above_chunk[4 * m + 3];
-      lazy_left[2'(m) + lazy_left_unit[1:0]]   = left_chunk[4 * m + 3];
+    for (int i = 0; i < 4; i++) begin
+      lazy_above[i] = above_chunk[{2'(2'(i) - lazy_above_unit[1:0]), 2'b11}];
+      lazy_left[i]  = left_chunk[{2'(2'(i) - lazy_left_unit[1:0]), 2'b11}];
     end
   end
 
