@@ -44,11 +44,11 @@ netlist (15,429 um2 of cells and 9,831 um2 of SRAMs) fills 47% at an aspect of
 1.25 (`flow/floorplan.tcl`). Later RTL changes need a reason from a report, a
 review finding or a failing test.
 
-One change after the freeze was tried for a report and taken back: commit
-474715c assigned the lazy corner samples of the reference builder by a fixed
-index, because sign-off's RTL comparison reads the rotation by a variable
-index as a loop. Its placement overflowed the global route by 29 tracks, so
-it is held until the floorplan has room for it (`runs/route_rtl_fix.rst`).
+Changes after the freeze, each with its reason:
+
+| Commit | Change | Reason |
+|---|---|---|
+| 76d34c2 | the lazy corner samples of the reference builder are assigned by a fixed index (first tried as 474715c) | sign-off's RTL comparison read the rotation by a variable index as a loop and found 639 corner-store register bits differing from the netlist (`runs/signoff_first.rst`); a first try overflowed the global route by 29 tracks on the old floorplan (`runs/route_rtl_fix.rst`) and was taken back until the floorplan gave the window network room |
 
 ## Tools
 
