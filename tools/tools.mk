@@ -2,6 +2,9 @@
 # tools.mk            Tool commands behind each flow step
 # =============================================================================
 
+# Layout platform, read by every stage
+FLOW_HOME ?= /opt/orfs/flow
+
 # $(call run_synthesis,OUT_DIR,SDC,RTL_FILES)
 run_synthesis = gatesyn --run-record $(1)/run.json tools/synth.tcl $(1) $(2) $(3)
 

@@ -1,12 +1,12 @@
 # =============================================================================
-# eqcheck.mk          Equivalence of the netlists with the RTL
+# equivalence.mk      Equivalence of the netlists with the RTL
 # =============================================================================
 
 # -----------------------------------------------------------------------------
 # Reference and libraries
 # -----------------------------------------------------------------------------
 
-EQUIVALENCE      = $(BUILD)/eqcheck
+EQUIVALENCE      = $(BUILD)/equivalence
 EQUIVALENCE_LIBS = $(foreach vt,L R SL,$(foreach family,AO INVBUF OA SEQ SIMPLE, \
                        $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(family)_$(vt)VT_SS_nldm_*.lib*))) \
                    $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
@@ -17,7 +17,7 @@ equivalence_space := $(equivalence_empty) $(equivalence_empty)
 equivalence_list   = [$(subst $(equivalence_space),$(equivalence_comma) ,$(strip $(1)))]
 
 # The RTL as one flat word-level module, macros and clock gates as boxes
-$(BUILD)/eqcheck/reference/ref.v: $(RTL) design.json
+$(EQUIVALENCE)/reference/ref.v: $(RTL) design.json
 	mkdir -p $(@D)
 	gatesyn ref --top irec $(addprefix --lib ,$(EQUIVALENCE_LIBS)) \
 	    --findings $(@D)/findings.txt -o $@ $(RTL) 2>&1 | tee $(@D)/ref.log
@@ -65,10 +65,10 @@ endef
 # Targets
 # -----------------------------------------------------------------------------
 
-.PHONY: eqcheck-synth eqcheck-placed
+.PHONY: equivalence-synth equivalence-placed
 
-eqcheck-synth: $(BUILD)/synth.done $(BUILD)/eqcheck/reference/ref.v
+equivalence-synth: $(BUILD)/synth.done $(EQUIVALENCE)/reference/ref.v
 	$(call run_equivalence,$(EQUIVALENCE)/synth,$(BUILD)/synth/irec.v)
 
-eqcheck-placed: $(PLACED_NETLIST) $(BUILD)/eqcheck/reference/ref.v
+equivalence-placed: $(PLACED_NETLIST) $(EQUIVALENCE)/reference/ref.v
 	$(call run_equivalence,$(EQUIVALENCE)/placed,$(PLACED_NETLIST))
