@@ -5,7 +5,6 @@
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
-FLOW_HOME ?= /opt/orfs/flow
 BUILD     := build/flow
 THREADS   := 8
 

@@ -12,7 +12,7 @@ CHAIN_REPORT   = $(BUILD)/reports/scan_chains.txt
 CI_JOBS       ?= $(shell nproc)
 SIM_TIMEOUT    = timeout 900
 
-include tools/eqcheck.mk
+include tools/equivalence.mk
 include tools/simulate.mk
 
 .PHONY: ci signoff-function check-placed check-floorplan check-slvt netlist \
@@ -25,9 +25,9 @@ include tools/simulate.mk
 # Each step runs in its own make call with its log in build, so that one
 # failure does not stop the others. Steps after the placement need its
 # database and are not run when it fails.
-CI_STEPS        = signoff-function place check-placed eqcheck-placed early \
+CI_STEPS        = signoff-function place check-placed equivalence-placed early \
                   check-floorplan check-slvt fourstate scanshift check-cases
-CI_AFTER_LAYOUT = check-placed eqcheck-placed early check-floorplan check-slvt \
+CI_AFTER_LAYOUT = check-placed equivalence-placed early check-floorplan check-slvt \
                   fourstate scanshift check-cases
 
 ci:

@@ -30,28 +30,28 @@ the sign-off, placement and equivalence steps are expected to take less
 there. Early sign-off runs its timing one mode and corner at a time and does
 not speed up with more jobs.
 
-=====================  =======  =======  =====================================
-Step                   First    Second   Result of the first run
-=====================  =======  =======  =====================================
-packages               7 s      5 s      installed
-``signoff-function``   465 s    383 s    lock, design and bench pass;
-                                         mutants 26 of 30 (86.7%) and 14 of
-                                         20 in control (70%)
-``place``              150 s    123 s    97,107 cells, worst setup slack
-                                         +5.4 ps
-``check-placed``       9 s      9 s      both modes pass
-``eqcheck-placed``     113 s    111 s    equivalent to the RTL
-``early``              476 s    365 s    lock, placement, exceptions,
-                                         constrained and sdc pass, 90,162
-                                         timed endpoints
-``check-floorplan``    8 s      6 s      26 of 26 items pass
-``check-slvt``         1 s      2 s      14.1% SLVT (13,684 of 97,107 cells)
-``fourstate``          3 s      2 s      no unknown control output, RTL and
-                                         netlist
-``scanshift``          4 s      3 s      16 chains, 1,565 cycles, no mismatch
-``check-cases``        32 s     27 s     20 of 20 cases as expected
-all                    1,261 s  1,031 s
-=====================  =======  =======  =====================================
+======================  =======  =======  =====================================
+Step                    First    Second   Result of the first run
+======================  =======  =======  =====================================
+packages                7 s      5 s      installed
+``signoff-function``    465 s    383 s    lock, design and bench pass;
+                                          mutants 26 of 30 (86.7%) and 14 of
+                                          20 in control (70%)
+``place``               150 s    123 s    97,107 cells, worst setup slack
+                                          +5.4 ps
+``check-placed``        9 s      9 s      both modes pass
+``equivalence-placed``  113 s    111 s    equivalent to the RTL
+``early``               476 s    365 s    lock, placement, exceptions,
+                                          constrained and sdc pass, 90,162
+                                          timed endpoints
+``check-floorplan``     8 s      6 s      26 of 26 items pass
+``check-slvt``          1 s      2 s      14.1% SLVT (13,684 of 97,107 cells)
+``fourstate``           3 s      2 s      no unknown control output, RTL and
+                                          netlist
+``scanshift``           4 s      3 s      16 chains, 1,565 cycles, no mismatch
+``check-cases``         32 s     27 s     20 of 20 cases as expected
+all                     1,261 s  1,031 s
+======================  =======  =======  =====================================
 
 The control mutant score is exactly at its bar of 70%, so one more survivor
 in control logic fails CI.
@@ -107,7 +107,7 @@ the first ten unknown outputs are printed.
 =============
 
 CI proves the placed netlist against the RTL. The synthesized netlist has
-its own target, ``make eqcheck-synth``, which was not part of this run. The
+its own target, ``make equivalence-synth``, which was not part of this run. The
 equivalence check and early sign-off are tools and have no bad input here.
 The floorplan check reads no routed wires yet, so its layer item judges only
 the flow's ``set_routing_layers`` settings and a DEF's routed nets when there

@@ -59,7 +59,7 @@ are listed in [tools/README.rst](tools/README.rst) with their versions and the
 step each one runs. The open tools used besides are OpenROAD for layout
 pictures, Verilator for the testbench, GCC and make for the reference model,
 and Python 3 for the project's checks. The flow reads the ASAP7 platform of
-OpenROAD-flow-scripts from `$FLOW_HOME` (default `/opt/orfs/flow`).
+OpenROAD-flow-scripts from `$FLOW_HOME`, whose default is set in `tools/tools.mk`.
 
 ## Build
 
