@@ -19,3 +19,10 @@ export LAYOUT_HOOKS := tools/layout_hooks.tcl
 run_picture = QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(1)
 
 SYNTHESIS_SCRIPT := tools/synth.tcl
+
+# $(call strip_view_header,IN)
+#
+# Writes a view without the layout tool's own header and notes, so that the
+# committed views name no tool.
+strip_view_header = sed -e '/^\# generated-by: /d' -e '/^\/\* generated-by: .*\*\/$$/d' \
+                        -e '/Early times stand in the groups with an sdf_cond/d' $(1)
