@@ -15,7 +15,8 @@ export IREC_BUILD   := $(BUILD)
 export THREADS
 
 RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-FUNC_SDC := constraints/irec_func.sdc
+FUNC_SDC  := constraints/irec_func.sdc
+SHIFT_SDC := constraints/irec_shift.sdc
 LOGS     := $(BUILD)/logs
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 LEF      := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -210,7 +211,9 @@ $(BUILD)/finish.done: $(BUILD)/finish.hash $(BUILD)/eco.done
 
 views: $(BUILD)/views.done
 
-$(BUILD)/views.hash: $(BUILD)/finish.hash flow/views.tcl $(FUNC_SDC) FORCE
+.PHONY: handoff
+
+$(BUILD)/views.hash: $(BUILD)/finish.hash flow/views.tcl tools/tools.mk $(FUNC_SDC) $(SHIFT_SDC) FORCE
 	$(hash_inputs)
 $(BUILD)/views.done: $(BUILD)/views.hash $(BUILD)/finish.done
 	mkdir -p $(BUILD)/views
@@ -219,8 +222,21 @@ $(BUILD)/views.done: $(BUILD)/views.hash $(BUILD)/finish.done
 	    $(call run_layout,flow/views.tcl) 2>&1 | tee $(LOGS)/views_slow.log
 	IREC_CORNER=fast VIEW_SDC=$(BUILD)/views/irec_func_undriven.sdc \
 	    $(call run_layout,flow/views.tcl) 2>&1 | tee $(LOGS)/views_fast.log
-	cp $(BUILD)/final/irec.v $(BUILD)/final/irec.spef $(BUILD)/final/irec.sdc $(BUILD)/final/irec.gds $(BUILD)/views/
+	cd $(BUILD)/views && mkdir -p raw && mv irec.lef irec_ss.lib irec_ff.lib raw/
+	{ echo '# irec.lef            Abstract of irec, written by make views'; \
+	  $(call strip_view_header,$(BUILD)/views/raw/irec.lef); } > $(BUILD)/views/irec.lef
+	for corner in ss ff; do \
+	    { echo "/* irec_$$corner.lib         Timing model of irec at $${corner^^}, written by make views */"; \
+	      $(call strip_view_header,$(BUILD)/views/raw/irec_$$corner.lib); } > $(BUILD)/views/irec_$$corner.lib; \
+	done
+	cp $(BUILD)/final/irec.v $(BUILD)/final/irec.spef $(BUILD)/final/irec.gds $(BUILD)/views/
+	cp $(FUNC_SDC) $(SHIFT_SDC) $(BUILD)/views/
 	@touch $@
+
+# The committed views, which sign-off compares with the ones just built
+handoff: $(BUILD)/views.done
+	mkdir -p views
+	cp $(BUILD)/views/irec.lef $(BUILD)/views/irec_ss.lib $(BUILD)/views/irec_ff.lib views/
 
 # -----------------------------------------------------------------------------
 # Sign-off
