@@ -213,7 +213,7 @@ views: $(BUILD)/views.done
 
 .PHONY: handoff
 
-$(BUILD)/views.hash: $(BUILD)/finish.hash flow/views.tcl tools/tools.mk $(FUNC_SDC) $(SHIFT_SDC) FORCE
+$(BUILD)/views.hash: $(BUILD)/finish.hash flow/views.tcl scripts/abstract_lef.py tools/tools.mk $(FUNC_SDC) $(SHIFT_SDC) FORCE
 	$(hash_inputs)
 $(BUILD)/views.done: $(BUILD)/views.hash $(BUILD)/finish.done
 	mkdir -p $(BUILD)/views
@@ -223,8 +223,11 @@ $(BUILD)/views.done: $(BUILD)/views.hash $(BUILD)/finish.done
 	IREC_CORNER=fast VIEW_SDC=$(BUILD)/views/irec_func_undriven.sdc \
 	    $(call run_layout,flow/views.tcl) 2>&1 | tee $(LOGS)/views_fast.log
 	cd $(BUILD)/views && mkdir -p raw && mv irec.lef irec_ss.lib irec_ff.lib raw/
+	$(call strip_view_header,$(BUILD)/views/raw/irec.lef) > $(BUILD)/views/raw/irec_plain.lef
+	python3 scripts/abstract_lef.py $(BUILD)/views/raw/irec_plain.lef $(BUILD)/final/irec.def \
+	    $(BUILD)/views/raw/irec_abstract.lef
 	{ echo '# irec.lef            Abstract of irec, written by make views'; \
-	  $(call strip_view_header,$(BUILD)/views/raw/irec.lef); } > $(BUILD)/views/irec.lef
+	  cat $(BUILD)/views/raw/irec_abstract.lef; } > $(BUILD)/views/irec.lef
 	for corner in ss ff; do \
 	    { echo "/* irec_$$corner.lib         Timing model of irec at $${corner^^}, written by make views */"; \
 	      $(call strip_view_header,$(BUILD)/views/raw/irec_$$corner.lib); } > $(BUILD)/views/irec_$$corner.lib; \
@@ -264,6 +267,7 @@ signoff:
 	    $(call run_layout,scripts/clock_skew.tcl) > $(LOGS)/clock_skew_final.log 2>&1 || status=1; \
 	grep -q '^clock_skew: 0 misses' $(LOGS)/clock_skew_final.log || status=1; \
 	python3 scripts/check_slvt.py $(BUILD)/final/irec.def || status=1; \
+	$(MAKE) check-views || status=1; \
 	$(MAKE) scanshift fourstate PLACED_NETLIST=$(BUILD)/final/irec.v \
 	    CHAIN_REPORT=$(BUILD)/final/scan_chains.txt || status=1; \
 	cat $(BUILD)/reports/congestion_8_groute.txt $(BUILD)/reports/keepout.txt \

@@ -15,7 +15,7 @@ SIM_TIMEOUT    = timeout 900
 include tools/equivalence.mk
 include tools/simulate.mk
 
-.PHONY: ci signoff-function check-placed check-floorplan check-slvt netlist \
+.PHONY: ci signoff-function check-placed check-floorplan check-slvt check-views netlist \
         fourstate fourstate-rtl fourstate-netlist scanshift check-cases
 
 # -----------------------------------------------------------------------------
@@ -82,6 +82,12 @@ check-floorplan: $(BUILD)/place_detail.done
 check-slvt: $(BUILD)/place_detail.done
 	mkdir -p $(CHECKS)
 	python3 scripts/check_slvt.py $(PLACED_DEF) | tee $(CHECKS)/check_slvt.log
+
+# The hand-off views as the SoC reads them, after the final clock report
+check-views: $(BUILD)/views.done
+	python3 scripts/read_views.py --lef $(BUILD)/views/irec.lef --def $(BUILD)/final/irec.def \
+	    --slow $(BUILD)/views/irec_ss.lib --fast $(BUILD)/views/irec_ff.lib --sdc $(FUNC_SDC) \
+	    --skew $(BUILD)/reports/clock_skew_final_irec.txt --config signoff/irec.toml | tee $(BUILD)/reports/views.txt
 
 netlist: $(PLACED_NETLIST)
 
@@ -164,7 +170,8 @@ FAULT_RTL       = $(CASE_LOGS)/rtl_no_reset
 FLOORPLAN_CASES = good keepout_cell keepout_row keepout_blockage pin_side macro_orientation \
                   broken_chain chain_clock upper_layer utilization chains_swapped flow_layers
 OTHER_CASES     = slvt_good slvt_over placed_unmatched placed_unclocked placed_macro_overlap \
-                  placed_open_supply fourstate_no_reset scanshift_skip_flop
+                  placed_open_supply fourstate_no_reset scanshift_skip_flop \
+                  views_good views_keepout views_late
 
 check-cases: $(addprefix case-floorplan-,$(FLOORPLAN_CASES)) $(addprefix case-,$(OTHER_CASES))
 
@@ -209,6 +216,19 @@ case-placed_macro_overlap: $(BUILD)/place_detail.done
 	$(call expect_fail,placed_macro_overlap,FAIL  macro,CHECK_FAULT=$(CASES)/placed_macro_overlap.tcl $(PLACED_CHECK))
 case-placed_open_supply: $(BUILD)/place_detail.done
 	$(call expect_fail,placed_open_supply,FAIL  supply pins,CHECK_FAULT=$(CASES)/placed_open_supply.tcl $(PLACED_CHECK))
+
+# Hand-off views, small abstracts and timing models
+VIEWS_CASE = python3 scripts/read_views.py --def $(CASES)/floorplan_good.def --sdc $(FUNC_SDC) \
+                 --skew $(CASES)/views_skew.txt --config signoff/irec.toml
+case-views_good:
+	$(call expect_pass,views_good,$(VIEWS_CASE) --lef $(CASES)/views_good.lef \
+	    --slow $(CASES)/views_good.lib --fast $(CASES)/views_good.lib)
+case-views_keepout:
+	$(call expect_fail,views_keepout,FAIL  keep-out,$(VIEWS_CASE) --lef $(CASES)/views_keepout.lef \
+	    --slow $(CASES)/views_good.lib --fast $(CASES)/views_good.lib)
+case-views_late:
+	$(call expect_fail,views_late,FAIL  port desc_valid,$(VIEWS_CASE) --lef $(CASES)/views_good.lef \
+	    --slow $(CASES)/views_late.lib --fast $(CASES)/views_late.lib)
 
 # Four-state simulation of RTL with one control flop left without reset
 case-fourstate_no_reset:

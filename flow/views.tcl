@@ -19,7 +19,8 @@ set tag    [string tolower [dict get $corner_tag $corner]]
 file mkdir $build/views
 write_timing_model -corner $corner -library_name irec_$tag -cell_name irec $build/views/irec_$tag.lib
 
-# Every layer that the block uses is blocked whole in the abstract.
+# Every layer that the block uses is blocked whole here, and make views then
+# opens the keep-out on M1 to M4 (scripts/abstract_lef.py).
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $build/views/irec.lef
 }
