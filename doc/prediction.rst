@@ -529,22 +529,25 @@ which the two differ, so every generated case is in decoding order. The
 model is built with ``make -C model`` into ``build/model/out`` and provides
 the programs below.
 
-======================  ======================================================
-Program or library      Use
-======================  ======================================================
-``libirec_model.a``     ``irec_predict()`` predicts one job from a reference
-                        file and a job description; ``irec_block_*()`` runs
-                        the whole block on descriptors and residual beats
-``irec_predict``        one job from a text file: ``mode``, ``width``,
-                        ``height``, ``ipf``, ``left``, ``above`` and ``ref``
-                        followed by the 264 entries; prints the prediction
-                        in raster order, or with ``-t`` the lowest tap entry
-                        (at most 253) and every lane's tap entries and phase for each
-                        segment of 8 lanes
-``irec_run``            a case directory, optionally with a core reset after
-                        a given number of descriptors and residual beats;
-                        prints or compares the output beats, or prints every
-                        job with its reference file in the input format of
-                        ``irec_predict``
-``irec_cases``          writes the cases of ``tests/cases``
-======================  ======================================================
+========================  ======================================================
+Program or library        Use
+========================  ======================================================
+``libirec_model.a``       ``irec_predict()`` predicts one job from a reference
+                          file and a job description; ``irec_block_*()`` runs
+                          the whole block on descriptors and residual beats
+``irec_predict``          one job from a text file: ``mode``, ``width``,
+                          ``height``, ``ipf``, ``left``, ``above`` and ``ref``
+                          followed by the 264 entries; prints the prediction
+                          in raster order, or with ``-t`` the lowest tap entry
+                          (at most 253) and every lane's tap entries and phase for each
+                          segment of 8 lanes
+``irec_run``              a case directory, optionally with a core reset after
+                          a given number of descriptors and residual beats;
+                          prints or compares the output beats, or prints every
+                          job with its reference file in the input format of
+                          ``irec_predict``
+``irec_cases``            writes the cases of ``tests/cases``
+``irec_reference_range``  the lowest and highest reference file entry read by
+                          every mode and every job shape, from the prediction
+                          and from the window span (``make -C model range``)
+========================  ======================================================

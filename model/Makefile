@@ -10,10 +10,10 @@ override CFLAGS += -D_POSIX_C_SOURCE=200809L
 
 LIBRARY  := $(BUILD)/libirec_model.a
 OBJECTS  := $(addprefix $(BUILD)/,predict.o descriptor.o block.o caseio.o)
-PROGRAMS := $(addprefix $(BUILD)/,irec_predict irec_run irec_cases)
+PROGRAMS := $(addprefix $(BUILD)/,irec_predict irec_run irec_cases irec_reference_range)
 HEADERS  := irec_model.h caseio.h
 
-.PHONY: all cases long check clean
+.PHONY: all cases long check range clean
 all: $(LIBRARY) $(PROGRAMS)
 
 # -----------------------------------------------------------------------------
@@ -34,6 +34,9 @@ $(BUILD)/irec_run: $(BUILD)/run_main.o $(LIBRARY)
 	$(CC) $(CFLAGS) $^ -o $@
 
 $(BUILD)/irec_cases: $(BUILD)/cases.o $(LIBRARY)
+	$(CC) $(CFLAGS) $^ -o $@
+
+$(BUILD)/irec_reference_range: $(BUILD)/reference_range.o $(LIBRARY)
 	$(CC) $(CFLAGS) $^ -o $@
 
 # -----------------------------------------------------------------------------
@@ -59,6 +62,13 @@ check: $(BUILD)/irec_run
 	    $(BUILD)/irec_run -c $$directory || status=1; \
 	done; \
 	exit $$status
+
+# -----------------------------------------------------------------------------
+# Reference file entries read by every mode and job shape
+# -----------------------------------------------------------------------------
+
+range: $(BUILD)/irec_reference_range
+	$<
 
 clean:
 	rm -rf $(BUILD)

@@ -76,6 +76,7 @@ int  irec_by_columns(int mode);
 void irec_step(int mode, int vertical_table, int distance, int *whole, int *phase);
 int  irec_predict(const struct irec_job *job, const uint16_t ref[IREC_REF_SIZE],
                   uint16_t *prediction);
+int  irec_predict_reads(const struct irec_job *job, int *low_entry, int *high_entry);
 
 /* Reference file entries of taps t0 to t3 and the phase of one lane.  Modes
  * 12 and 24 read one entry, given in all four places with copy set. */

@@ -122,12 +122,19 @@ struct edge {
     int width, height;
 };
 
+/* Lowest and highest edge position read by the last prediction */
+static int read_low, read_high;
+
 static int edge_at(const struct edge *edge, int position)
 {
     if (position > 2 * edge->width)
         position = 2 * edge->width;
     if (position < -2 * edge->height)
         position = -2 * edge->height;
+    if (position < read_low)
+        read_low = position;
+    if (position > read_high)
+        read_high = position;
     return edge->sample[position + 128];
 }
 
@@ -350,6 +357,8 @@ int irec_predict(const struct irec_job *job, const uint16_t ref[IREC_REF_SIZE],
         return -1;
     if (job->by_columns != irec_by_columns(job->mode))
         return -1;
+    read_low = 1 << 30;
+    read_high = -(1 << 30);
 
     /* File to edge positions, undoing the exchange of a column job */
     edge.width = width;
@@ -381,6 +390,22 @@ int irec_predict(const struct irec_job *job, const uint16_t ref[IREC_REF_SIZE],
     for (position = 0; position < width * height; position++)
         prediction[position] = (uint16_t)clip_sample(work[position]);
     return 0;
+}
+
+/* Reference file entries read by the last irec_predict() call.  Returns 0
+ * when it read none. */
+int irec_predict_reads(const struct irec_job *job, int *low_entry, int *high_entry)
+{
+    if (read_low > read_high)
+        return 0;
+    if (job->by_columns) {
+        *low_entry = IREC_REF_CORNER - read_high;
+        *high_entry = IREC_REF_CORNER - read_low;
+    } else {
+        *low_entry = IREC_REF_CORNER + read_low;
+        *high_entry = IREC_REF_CORNER + read_high;
+    }
+    return 1;
 }
 
 /* =============================================================================

@@ -82,6 +82,7 @@ Every target writes under `build/`, which is not part of the repository.
 | `make -C model` | C reference model and its programs |
 | `make -C model cases` | the generated test cases in `tests/cases/` |
 | `make -C model check` | the model run on every case against its expected beats |
+| `make -C model range` | reference file entries read by every mode and job shape |
 | `tests/run_bench.sh` | top-level testbench, every run, with the throughput figures |
 | `make -C tests/unit/periphery` | unit tests of the residual buffer, line buffer, registers and skid buffer |
 | `make -C tests/unit/control` | loop test of the control and reference units at three traffic settings |
