@@ -56,7 +56,8 @@ the test or run that covers it.
        needs above samples up to 241 at its last row, against 128 held.
      - high
      - Indexes past the last sample of a side are clamped to it, as the
-       decoding process pads, and the file stays at 264 entries.
+       decoding process pads, and the window network puts the last sample
+       in place of every span entry past it.
      - bench run ``review`` (case ``long_sides``)
    * - DR-5
      - Writing a job's edges back while it runs overwrites references it

@@ -105,23 +105,68 @@ Note that an unavailable side is never filled from the other side.
 3.4 Reference file
 ------------------
 
-The reference file holds 264 entries ``ref[0]`` to ``ref[263]`` as one line
+The reference file holds 195 entries ``ref[0]`` to ``ref[194]`` as one line
 (Unit Interfaces, section 5). For a job computed by rows it is filled as
 shown below.
 
 ==================  ===================================================
 Entry               Contents
 ==================  ===================================================
-``ref[128]``        corner
-``ref[127-i]``      ``left[i]``, i = 0 to 127
-``ref[129+i]``      ``above[i]``, i = 0 to 127
-``ref[257..263]``   repeat ``ref[256]``
+``ref[66]``         corner
+``ref[65-i]``       ``left[i]``, i = 0 to 65
+``ref[67+i]``       ``above[i]``, i = 0 to 127
 ==================  ===================================================
 
 For a job computed by columns the roles of the sides are exchanged:
-``ref[129+i]`` holds ``left[i]`` and ``ref[127-i]`` holds ``above[i]``.
-Seen from the file, a job therefore has an upper side of twice the line
-length and a lower side of twice the number of lines, for both directions.
+``ref[67+i]`` holds ``left[i]`` and ``ref[65-i]`` holds ``above[i]``.
+Seen from the file, a job therefore has an upper side along its lines and a
+lower side across them, in both directions. A job with lines of length N and
+M lines has an upper side of 2N samples and a lower side of 2M.
+
+The upper side is held in full, 128 entries for N = 64, because the modes
+that read one side reach its last sample (section 3.5). The lower side is
+held only as far as a mode can read it, 66 entries, as derived below for
+M = 64.
+
+* Modes 13 to 23 read the lower side only at lines y >= c (section 4.3), at
+  sample L = y - c <= M - 1, with taps ``L-2`` to ``L+1``. Their lowest tap
+  is therefore lower sample M, entry 65-M, which is entry 1 for M = 64.
+* The window span starts one entry below the lowest tap of lane 0 (section
+  4.5), which adds lower sample 65, entry 0.
+* DC, plane, bilinear and the intra prediction filter read lower samples 0
+  to M-1 only. Modes 3 to 12 and 24 to 32 read the lower side only through
+  the filter.
+
+Lower samples 66 to 2M-1 are still defined by the padding of section 3.3,
+but no mode and no job shape reads them. ``make -C model range`` runs the
+model over every mode, every job shape (4 to 64 on each side, including the
+quarter jobs of every split) and both settings of the filter, and prints the
+entries read. The table gives the lowest and highest entry read in each group of modes,
+over the prediction and the span, with the job shape that reads it.
+
+=========  =========  ============================  ============================
+Modes      Direction  Lowest entry                  Highest entry
+=========  =========  ============================  ============================
+0 to 2     rows       2 (4x64)                      130 (64x4)
+3 to 6     rows       2 (4x64, filter)              194 (64x32 or 64x64)
+7 to 11    rows       2 (4x64, filter)              182 (mode 7) to 144 (mode
+                                                    11), 64x64
+12         rows       2 (4x64, filter)              130 (64x4)
+13 to 17   columns    0 (64x4, span)                127 (mode 13) to 134 (mode
+                                                    17), 4x64
+18         rows       1 (4x64, span)                134 (64x4)
+19 to 23   rows       0 (4x64, span)                134 (mode 19) to 127 (mode
+                                                    23), 64x4
+24         columns    2 (64x4, filter)              130 (4x64)
+25 to 29   columns    2 (64x4, filter)              144 (mode 25) to 182 (mode
+                                                    29), 64x64
+30 to 32   columns    2 (64x4, filter)              194 (64x64 or 32x64)
+=========  =========  ============================  ============================
+
+Over all modes and shapes the entries read run from 0 to 194, the whole
+file. The same run on the earlier layout of 264 entries with the corner at
+128 gave entries 62 to 256, so its entries 0 to 61 and 257 to 263 were read
+by no mode.
 
 3.5 Clamping
 ------------
@@ -131,16 +176,17 @@ sample, as the padding of the decoding process makes every such position
 equal to it. In edge positions, where e = 0 is the corner, e = i+1 is
 ``above[i]`` and e = -(i+1) is ``left[i]``, every tap position is limited to
 -2H to 2W. In file entries of a job with lines of length N and M lines, every
-entry is limited to 128-2M to 128+2N, so no tap reads outside ``ref[0]`` to
-``ref[256]``. Modes 3 to 11 can reach the limit in their last rows and modes 25
-to 32 in their last columns, most of all at steep angles and in tall or wide
-jobs (a 64x64 job in mode 3 needs ``above[241]`` in row 63). Modes 13 to 23
-never reach it, and no mode reaches the lower limit.
+tap is limited to 66-2M to 66+2N. Modes 3 to 11 can reach the upper limit in
+their last rows and modes 25 to 32 in their last columns, most of all at steep
+angles and in tall or wide jobs (a 64x64 job in mode 3 needs ``above[241]``
+in row 63). Modes 13 to 23 never reach it, and no mode reaches the lower
+limit, so no tap reads outside ``ref[1]`` to ``ref[194]``.
 
-Because every side is padded to 128 entries (section 3.3) and entries 257 to
-263 repeat ``ref[256]``, every entry above 128+2N holds the value of entry
-128+2N. A lane can therefore read its four taps as consecutive entries,
-with the same result as clamping each tap.
+The window network applies the upper limit to the whole span. Every span
+entry above 66+2N is replaced by entry 66+2N, the last sample of the upper
+side, so a lane can read its four taps as consecutive span entries, with the
+same result as clamping each tap, and the span never reads beyond
+``ref[194]``.
 
 4 Angular prediction
 ====================
@@ -537,9 +583,9 @@ Program or library        Use
                           the whole block on descriptors and residual beats
 ``irec_predict``          one job from a text file: ``mode``, ``width``,
                           ``height``, ``ipf``, ``left``, ``above`` and ``ref``
-                          followed by the 264 entries; prints the prediction
+                          followed by the 195 entries; prints the prediction
                           in raster order, or with ``-t`` the lowest tap entry
-                          (at most 253) and every lane's tap entries and phase for each
+                          and every lane's tap entries and phase for each
                           segment of 8 lanes
 ``irec_run``              a case directory, optionally with a core reset after
                           a given number of descriptors and residual beats;

@@ -119,7 +119,7 @@ loop between jobs.
 2.2 Prediction and reconstruction
 ---------------------------------
 
-The reference builder fills a reference file of 264 samples for each job from
+The reference builder fills a reference file of 195 samples for each job from
 the line buffer, the left column and the corner store, and pads unavailable
 samples. For every segment the window network selects one contiguous span of
 the file, from any start, and each lane picks its own four taps and its own
@@ -480,18 +480,25 @@ Entries       Units                Source
 8 Reference file and staging array
 ==================================
 
-The reference file holds 264 samples of 10 bits as one line, the left column
+The reference file holds 195 samples of 10 bits as one line, the left column
 and below-left samples in reverse order, the corner, and the above and
 above-right samples. The entry layout is in the Unit Interfaces, section 5.
 For a job computed by columns the file is written with left and above
 exchanged, so the prediction pipeline sees the same layout in both
 directions.
 
-Steep modes project beyond the last sample of a side (a 64x64 CU in mode 3
-reaches 241 samples along the top at its last row). Each such index is clamped
-to the last sample of its side, as the decoding process pads it, and entries
-257 to 263 repeat the last above sample so that a span near the end stays
-inside the file.
+The upper side holds all 128 samples of a side, because steep modes project
+beyond its last sample (a 64x64 CU in mode 3 reaches 241 samples along the
+top at its last row). Each such index is clamped to the last sample of its
+side, as the decoding process pads it, and the window network puts that
+sample in place of every span entry beyond it, so no span reads past the end
+of the file. The lower side holds 66 samples, because no mode reads further
+along it. The modes that use both sides reach at most sample 64 with their
+taps, and the window span starts one entry below that. An earlier layout held
+128 lower samples and 7 repeats of the last upper sample, 264 entries.
+Synthesis removed the registers of the 63 entries that nothing read (0 to 61
+and 263), and their clock gates stayed without a load. The derivation and the model run that confirms it are
+in the Luma Intra Prediction chapter, sections 3.4 and 3.5.
 
 The staging array collects the next job's edge samples while the current job
 runs, and stage E loads them into the reference file in one cycle.

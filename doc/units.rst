@@ -25,7 +25,7 @@ Module                     Contents
 ``irec_line_buffer``       above-row reads and bottom-row read-modify-write of
                            ``u_line_bank0`` to ``2``
 ``irec_left_column``       128 x 10-bit right-edge samples for each CTU row
-``irec_reference``         padding, corner store, 264-entry reference file,
+``irec_reference``         padding, corner store, 195-entry reference file,
                            staging array
 ``irec_window``            reference span and aligned edge samples per
                            segment
@@ -221,13 +221,15 @@ Field                      Meaning
 5 Reference file
 ================
 
-The reference file holds 264 samples as one line, ``ref[0]`` to
-``ref[263]``. Entry ``CORNER`` = 128 holds the above-left corner. Entry
-``CORNER - 1 - i`` holds left sample *i* (``i`` = 0 to 127, the left column
+The reference file holds 195 samples as one line, ``ref[0]`` to
+``ref[194]``. Entry ``CORNER`` = 66 holds the above-left corner. Entry
+``CORNER - 1 - i`` holds left sample *i* (``i`` = 0 to 65, the left column
 then the below-left samples, top to bottom) and ``CORNER + 1 + i`` holds above
-sample *i* (``i`` = 0 to 127, then the above-right samples). Entries 257 to
-263 repeat entry 256, the last sample of the upper side, so that a clamped
-index stays inside the file. For a job computed by columns the
+sample *i* (``i`` = 0 to 127, then the above-right samples). The sizes are
+``REF_LOWER`` = 66 and ``REF_UPPER`` = 128 in ``irec_pkg``. The lower side
+stops at sample 65, the lowest entry that a window span can start at, and
+the window network clamps a span at the last sample of the upper side, so no
+read leaves the file (Luma Intra Prediction, sections 3.4 and 3.5). For a job computed by columns the
 file is written with left and above exchanged (Luma Intra Prediction,
 section 3.4), so the prediction pipeline sees the same layout for both
 directions.

@@ -262,21 +262,22 @@ static void fill_file(const struct sides *sides, int by_columns, uint16_t ref[IR
     int index;
 
     ref[IREC_REF_CORNER] = (uint16_t)sides->corner;
-    for (index = 0; index < 128; index++) {
+    for (index = 0; index < IREC_REF_UPPER; index++)
         ref[IREC_REF_CORNER + 1 + index] = (uint16_t)upper[index];
+    for (index = 0; index < IREC_REF_LOWER; index++)
         ref[IREC_REF_CORNER - 1 - index] = (uint16_t)lower[index];
-    }
-    for (index = 257; index < IREC_REF_SIZE; index++)
-        ref[index] = ref[256];
 }
 
 /* Entries that a job can read differ between the two sources */
 static int files_differ(const uint16_t *first, const uint16_t *second,
                         int line_length, int lines)
 {
+    int low = IREC_REF_CORNER - 2 * lines;
     int entry;
 
-    for (entry = IREC_REF_CORNER - 2 * lines; entry <= IREC_REF_CORNER + 2 * line_length; entry++)
+    if (low < 0)
+        low = 0;
+    for (entry = low; entry <= IREC_REF_CORNER + 2 * line_length; entry++)
         if (first[entry] != second[entry])
             return 1;
     return 0;

@@ -17,8 +17,10 @@ extern "C" {
 
 #define IREC_SAMPLE_MAX      1023
 #define IREC_SAMPLE_DEFAULT  512
-#define IREC_REF_SIZE        264
-#define IREC_REF_CORNER      128
+#define IREC_REF_LOWER       66
+#define IREC_REF_UPPER       128
+#define IREC_REF_CORNER      IREC_REF_LOWER
+#define IREC_REF_SIZE        (IREC_REF_LOWER + 1 + IREC_REF_UPPER)
 #define IREC_MODE_COUNT      33
 #define IREC_LANES           8
 #define IREC_CTU             128

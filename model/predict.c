@@ -2,6 +2,7 @@
  * predict.c           Luma intra prediction of one job
  * ============================================================================= */
 
+#include <stdio.h>
 #include <stdlib.h>
 #include <string.h>
 
@@ -116,11 +117,15 @@ static int shift_down(long value, int shift)
  * ============================================================================= */
 
 /* Edge position e: 0 is the corner, e > 0 is above sample e - 1, e < 0 is
- * left sample -e - 1.  Positions past 2W (above) or 2H (left) are clamped. */
+ * left sample -e - 1.  Positions past 2W (above) or 2H (left) are clamped.
+ * The file holds a shorter lower side, so positions beyond it are marked as
+ * not held, and reading one stops the model. */
 struct edge {
     int sample[2 * 128 + 1];
     int width, height;
 };
+
+#define NOT_HELD (-1)
 
 /* Lowest and highest edge position read by the last prediction */
 static int read_low, read_high;
@@ -135,6 +140,11 @@ static int edge_at(const struct edge *edge, int position)
         read_low = position;
     if (position > read_high)
         read_high = position;
+    if (edge->sample[position + 128] == NOT_HELD) {
+        fprintf(stderr, "irec_predict: edge position %d lies outside the reference file\n",
+                position);
+        abort();
+    }
     return edge->sample[position + 128];
 }
 
@@ -366,7 +376,10 @@ int irec_predict(const struct irec_job *job, const uint16_t ref[IREC_REF_SIZE],
     for (position = -128; position <= 128; position++) {
         int entry = job->by_columns ? IREC_REF_CORNER - position : IREC_REF_CORNER + position;
 
-        edge.sample[position + 128] = ref[entry] & IREC_SAMPLE_MAX;
+        if (entry < 0 || entry >= IREC_REF_SIZE)
+            edge.sample[position + 128] = NOT_HELD;
+        else
+            edge.sample[position + 128] = ref[entry] & IREC_SAMPLE_MAX;
     }
 
     if (job->mode == IREC_MODE_DC) {

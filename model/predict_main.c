@@ -14,11 +14,11 @@ static void usage(void)
             "usage: irec_predict [FILE]\n"
             "       irec_predict -t [FILE]   (taps of every segment instead)\n"
             "       irec_predict -s          (widest window span of every angular mode)\n"
-            "input: mode M width W height H ipf I left L above A ref R0 ... R263\n"
+            "input: mode M width W height H ipf I left L above A ref R0 ... R%d\n"
             "(x, y and columns, as irec_run -j prints them, are also taken)\n"
             "The reference file is in the job's own orientation (exchanged sides\n"
             "for a job computed by columns).  The prediction is printed in raster\n"
-            "order of the picture, one row a line.\n");
+            "order of the picture, one row a line.\n", IREC_REF_SIZE - 1);
 }
 
 /* One line a segment: line, segment, span start, then for every lane the
@@ -40,8 +40,6 @@ static void print_taps(const struct irec_job *job)
             if (!irec_segment_span(job->mode, job->width, job->height, job->by_columns,
                                    line, segment, &first, &last))
                 first = lanes[0].entry[0];
-            if (first > IREC_REF_SIZE - 11)
-                first = IREC_REF_SIZE - 11;
             printf("line %d segment %d start %d", line, segment, first);
             for (lane = 0; lane < IREC_LANES; lane++)
                 printf("  %d %d %d %d %d", lanes[lane].entry[0], lanes[lane].entry[1],

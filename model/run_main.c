@@ -18,7 +18,7 @@ static void usage(void)
             "       beats have been taken\n");
 }
 
-/* One line a job: position, size, mode, flags, then the 264 entries */
+/* One line a job: position, size, mode, flags, then the reference file */
 static void print_job(void *context, int x, int y, const struct irec_job *job,
                       const uint16_t ref[IREC_REF_SIZE])
 {

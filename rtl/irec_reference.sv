@@ -51,7 +51,6 @@ module irec_reference
 );
 
   localparam sample_t DEFAULT_SAMPLE = 10'd512;
-  localparam int      TOP_SIZE       = REF_SIZE - REF_CORNER - 1;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -118,7 +117,7 @@ module irec_reference
   sample_t          next_corner;
   logic             next_corner_known;
   logic    [7:0]    next_count;
-  logic    [35:0]   top_padded;
+  logic    [31:0]   top_padded;
   logic    [31:0]   bottom_padded;
   logic    [7:0]    next_padded;
   logic    [35:0]   lazy_above_hit;
@@ -131,10 +130,10 @@ module irec_reference
   // Gated arrays
   logic    [REF_SIZE-1:0] file_enable;
   sample_t [REF_SIZE-1:0] file_next;
-  logic    [TOP_SIZE-1:0] top_enable;
-  sample_t [TOP_SIZE-1:0] top_next;
-  logic    [127:0]  bottom_enable;
-  sample_t [127:0]  bottom_next;
+  logic    [REF_UPPER-1:0] top_enable;
+  sample_t [REF_UPPER-1:0] top_next;
+  logic    [REF_LOWER-1:0] bottom_enable;
+  sample_t [REF_LOWER-1:0] bottom_next;
   logic    [31:0]   next_enable;
   sample_t [31:0]   next_data;
   logic    [63:0]   staging_enable;
@@ -485,13 +484,13 @@ module irec_reference
 
   // Counts are whole units of four samples, so the padded entries are marked
   // unit by unit.
-  assign top_padded    = ~36'h0 << top_count[7:2];
+  assign top_padded    = ~32'h0 << top_count[7:2];
   assign bottom_padded = ~32'h0 << bottom_count[7:2];
   assign next_padded   = ~8'h0 << next_count[7:2];
 
   // Top side, entry CORNER + 1 + i
   always_comb begin
-    for (int i = 0; i < TOP_SIZE; i++) begin
+    for (int i = 0; i < REF_UPPER; i++) begin
       top_enable[i] = 1'b1;
       top_next[i]   = top_pad;
       if (reference_load && load_staged_top) begin
@@ -503,7 +502,7 @@ module irec_reference
       end else if (reference_load) begin
         top_next[i]   = next_buffer[i % 32];
         top_enable[i] = (i < 32);
-      end else if (i < 128 && top_chunk_valid && top_chunk_index == 4'(i / 16)) begin
+      end else if (top_chunk_valid && top_chunk_index == 4'(i / 16)) begin
         top_next[i] = top_chunk[i % 16];
       end else begin
         top_enable[i] = (state == PAD && !request_staged && top_padded[i / 4]);
@@ -511,9 +510,9 @@ module irec_reference
     end
   end
 
-  // Bottom side, entry CORNER - 1 - i
+  // Bottom side, entry CORNER - 1 - i, for the first REF_LOWER samples
   always_comb begin
-    for (int i = 0; i < REF_CORNER; i++) begin
+    for (int i = 0; i < REF_LOWER; i++) begin
       bottom_enable[i] = 1'b1;
       bottom_next[i]   = bottom_pad;
       if (reference_load && !load_staged_top) begin
@@ -534,11 +533,11 @@ module irec_reference
   end
 
   always_comb begin
-    for (int i = 0; i < TOP_SIZE; i++) begin
+    for (int i = 0; i < REF_UPPER; i++) begin
       file_enable[REF_CORNER + 1 + i] = top_enable[i];
       file_next[REF_CORNER + 1 + i]   = top_next[i];
     end
-    for (int i = 0; i < REF_CORNER; i++) begin
+    for (int i = 0; i < REF_LOWER; i++) begin
       file_enable[REF_CORNER - 1 - i] = bottom_enable[i];
       file_next[REF_CORNER - 1 - i]   = bottom_next[i];
     end

@@ -43,13 +43,13 @@ module irec_window
   // Sizes
   // ---------------------------------------------------------------------------
 
-  // Angular taps fall in ref[127..262] for modes that read one side (the
-  // clamp limit is 256) and in ref[62..192] for modes 13 to 23, so one
-  // region of 136 entries, based at one of these two starts, holds them all.
+  // Spans of modes that read one side start at CORNER - 1 or above, and those
+  // of modes 13 to 23 at CORNER - 66, the first entry of the file, or above.
+  // One region of 136 entries, based at one of these two starts, holds them.
   localparam int REGION_SIZE     = 136;
   localparam int LANE_BITS       = $clog2(LANES);
   localparam int ONE_SIDE_BASE   = REF_CORNER - 1;
-  localparam int BOTH_SIDES_BASE = 62;
+  localparam int BOTH_SIDES_BASE = REF_CORNER - REF_LOWER;
   localparam int SHIFT_BITS      = 8;
 
   // ---------------------------------------------------------------------------
@@ -166,12 +166,16 @@ module irec_window
   sample_t [REGION_SIZE-1:0] region_next;
   logic                      region_load;
 
+  // The one-side region runs 6 entries past the end of the file. They take
+  // the last sample, which P2 puts in their place in every case.
   always_comb begin
     for (int entry = 0; entry < REGION_SIZE; entry++) begin
       if (is_both_sides(issue_job.mode)) begin
         region_next[entry] = reference_file[BOTH_SIDES_BASE + entry];
-      end else begin
+      end else if (ONE_SIDE_BASE + entry < REF_SIZE) begin
         region_next[entry] = reference_file[ONE_SIDE_BASE + entry];
+      end else begin
+        region_next[entry] = reference_file[REF_SIZE - 1];
       end
     end
   end

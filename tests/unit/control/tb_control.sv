@@ -294,6 +294,14 @@ module tb_control;
 
   // Fake prediction in the orientation of the job: upper side entry p + l,
   // lower side entry l + p, clamped to their sides, and the corner.
+  // Lower side sample that the stand-in prediction reads, within the side and
+  // within the file's REF_LOWER entries
+  function automatic int lower_index(int index, int line_count);
+    if (index > 2 * line_count - 1) index = 2 * line_count - 1;
+    if (index > REF_LOWER - 1) index = REF_LOWER - 1;
+    return index;
+  endfunction
+
   function automatic int fake_predict(int upper, int lower, int corner, int mode);
     return ((upper + lower + 2 * corner + 2) >> 2) ^ (mode & 7);
   endfunction
@@ -355,7 +363,7 @@ module tb_control;
       for (int e = 0; e < REF_SIZE; e++) file[e] = -1;
       file[REF_CORNER] = corner;
       for (int i = 0; i < 2 * line_length; i++) file[REF_CORNER + 1 + i] = job.by_columns ? left[i] : above[i];
-      for (int i = 0; i < 2 * line_count; i++) file[REF_CORNER - 1 - i] = job.by_columns ? above[i] : left[i];
+      for (int i = 0; i < 2 * line_count && i < REF_LOWER; i++) file[REF_CORNER - 1 - i] = job.by_columns ? above[i] : left[i];
       expected_file.push_back(file);
     end
     for (int y = 0; y < job.height; y++) begin
@@ -369,8 +377,7 @@ module tb_control;
         l = job.by_columns ? x : y;
         upper = job.by_columns ? left[(p + l < 2 * line_length) ? p + l : 2 * line_length - 1]
                                : above[(p + l < 2 * line_length) ? p + l : 2 * line_length - 1];
-        lower = job.by_columns ? above[(l + p < 2 * line_count) ? l + p : 2 * line_count - 1]
-                               : left[(l + p < 2 * line_count) ? l + p : 2 * line_count - 1];
+        lower = job.by_columns ? above[lower_index(l + p, line_count)] : left[lower_index(l + p, line_count)];
         value = fake_predict(upper, lower, corner, job.mode) + residual_of[residual_base[index] + y * job.width + x];
         if (value < 0) value = 0;
         if (value > 1023) value = 1023;
@@ -781,7 +788,7 @@ module tb_control;
       l = paired ? segment.line + k / 4 : segment.line;
       p = paired ? k % 4 : LANES * segment.segment + k;
       upper = reference_file[REF_CORNER + 1 + ((p + l < 2 * line_length) ? p + l : 2 * line_length - 1)];
-      lower = reference_file[REF_CORNER - 1 - ((l + p < 2 * line_count) ? l + p : 2 * line_count - 1)];
+      lower = reference_file[REF_CORNER - 1 - lower_index(l + p, line_count)];
       value[k] = 10'(fake_predict(upper, lower, reference_file[REF_CORNER], segment.job.mode));
     end
 

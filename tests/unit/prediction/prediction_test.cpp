@@ -117,7 +117,7 @@ static void fill_reference(std::mt19937 &random, uint16_t *reference)
     int slope = (int)(random() % 33) - 16;
     int noise = 1 + (int)(random() % 64);
 
-    for (int entry = 0; entry <= 256; entry++) {
+    for (int entry = 0; entry < IREC_REF_SIZE; entry++) {
         int value;
 
         switch (pattern) {
@@ -125,7 +125,7 @@ static void fill_reference(std::mt19937 &random, uint16_t *reference)
             value = (int)(random() % 1024);
             break;
         case 1:
-            value = base + slope * (entry - 128) / 4 + (int)(random() % noise) - noise / 2;
+            value = base + slope * (entry - IREC_REF_CORNER) / 4 + (int)(random() % noise) - noise / 2;
             break;
         case 2:
             value = (random() & 1) ? 1023 : 0;
@@ -139,8 +139,6 @@ static void fill_reference(std::mt19937 &random, uint16_t *reference)
         }
         reference[entry] = (uint16_t)(value < 0 ? 0 : value > 1023 ? 1023 : value);
     }
-    for (int entry = 257; entry < IREC_REF_SIZE; entry++)
-        reference[entry] = reference[256];
 }
 
 static Job random_job(std::mt19937 &random, int number, int only_mode)
