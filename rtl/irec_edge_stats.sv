@@ -55,7 +55,7 @@ module irec_edge_stats
   endfunction
 
   // DC, plane and bilinear jobs are computed by rows, so edge position j of
-  // the above row is ref[128 + j] and of the left column ref[128 - j].
+  // the above row is ref[CORNER + j] and of the left column ref[CORNER - j].
   function automatic sample_t above_edge(input sample_t [REF_SIZE-1:0] file, input int position);
     return file[REF_CORNER + position];
   endfunction

@@ -32,6 +32,7 @@ Run                     RTL         Stage        WNS (ps)    TNS (ns)   Hold    
 `route_rtl_fix`_        474715c     global       --          --         --      29        --   --
                                     route
 `signoff_first`_        02568d9     sign-off     +21.9       0.0        +3.2    0         0    53,748
+`synth_ref_file`_       2ef9ec0     synthesis    -288 (est)  --         --      --        --   23,558
 ======================  ==========  ===========  ==========  =========  ======  ========  ===  ===========
 
 .. _synth_first: synth_first.rst
@@ -44,3 +45,4 @@ Run                     RTL         Stage        WNS (ps)    TNS (ns)   Hold    
 .. _route_first: route_first.rst
 .. _route_rtl_fix: route_rtl_fix.rst
 .. _signoff_first: signoff_first.rst
+.. _synth_ref_file: synth_reference_file.rst
