@@ -17,8 +17,10 @@ extern "C" {
 
 #define IREC_SAMPLE_MAX      1023
 #define IREC_SAMPLE_DEFAULT  512
-#define IREC_REF_SIZE        264
-#define IREC_REF_CORNER      128
+#define IREC_REF_LOWER       66
+#define IREC_REF_UPPER       128
+#define IREC_REF_CORNER      IREC_REF_LOWER
+#define IREC_REF_SIZE        (IREC_REF_LOWER + 1 + IREC_REF_UPPER)
 #define IREC_MODE_COUNT      33
 #define IREC_LANES           8
 #define IREC_CTU             128
@@ -76,6 +78,7 @@ int  irec_by_columns(int mode);
 void irec_step(int mode, int vertical_table, int distance, int *whole, int *phase);
 int  irec_predict(const struct irec_job *job, const uint16_t ref[IREC_REF_SIZE],
                   uint16_t *prediction);
+int  irec_predict_reads(const struct irec_job *job, int *low_entry, int *high_entry);
 
 /* Reference file entries of taps t0 to t3 and the phase of one lane.  Modes
  * 12 and 24 read one entry, given in all four places with copy set. */

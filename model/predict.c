@@ -2,6 +2,7 @@
  * predict.c           Luma intra prediction of one job
  * ============================================================================= */
 
+#include <stdio.h>
 #include <stdlib.h>
 #include <string.h>
 
@@ -116,11 +117,18 @@ static int shift_down(long value, int shift)
  * ============================================================================= */
 
 /* Edge position e: 0 is the corner, e > 0 is above sample e - 1, e < 0 is
- * left sample -e - 1.  Positions past 2W (above) or 2H (left) are clamped. */
+ * left sample -e - 1.  Positions past 2W (above) or 2H (left) are clamped.
+ * The file holds a shorter lower side, so positions beyond it are marked as
+ * not held, and reading one stops the model. */
 struct edge {
     int sample[2 * 128 + 1];
     int width, height;
 };
+
+#define NOT_HELD (-1)
+
+/* Lowest and highest edge position read by the last prediction */
+static int read_low, read_high;
 
 static int edge_at(const struct edge *edge, int position)
 {
@@ -128,6 +136,15 @@ static int edge_at(const struct edge *edge, int position)
         position = 2 * edge->width;
     if (position < -2 * edge->height)
         position = -2 * edge->height;
+    if (position < read_low)
+        read_low = position;
+    if (position > read_high)
+        read_high = position;
+    if (edge->sample[position + 128] == NOT_HELD) {
+        fprintf(stderr, "irec_predict: edge position %d lies outside the reference file\n",
+                position);
+        abort();
+    }
     return edge->sample[position + 128];
 }
 
@@ -350,6 +367,8 @@ int irec_predict(const struct irec_job *job, const uint16_t ref[IREC_REF_SIZE],
         return -1;
     if (job->by_columns != irec_by_columns(job->mode))
         return -1;
+    read_low = 1 << 30;
+    read_high = -(1 << 30);
 
     /* File to edge positions, undoing the exchange of a column job */
     edge.width = width;
@@ -357,7 +376,10 @@ int irec_predict(const struct irec_job *job, const uint16_t ref[IREC_REF_SIZE],
     for (position = -128; position <= 128; position++) {
         int entry = job->by_columns ? IREC_REF_CORNER - position : IREC_REF_CORNER + position;
 
-        edge.sample[position + 128] = ref[entry] & IREC_SAMPLE_MAX;
+        if (entry < 0 || entry >= IREC_REF_SIZE)
+            edge.sample[position + 128] = NOT_HELD;
+        else
+            edge.sample[position + 128] = ref[entry] & IREC_SAMPLE_MAX;
     }
 
     if (job->mode == IREC_MODE_DC) {
@@ -381,6 +403,22 @@ int irec_predict(const struct irec_job *job, const uint16_t ref[IREC_REF_SIZE],
     for (position = 0; position < width * height; position++)
         prediction[position] = (uint16_t)clip_sample(work[position]);
     return 0;
+}
+
+/* Reference file entries read by the last irec_predict() call.  Returns 0
+ * when it read none. */
+int irec_predict_reads(const struct irec_job *job, int *low_entry, int *high_entry)
+{
+    if (read_low > read_high)
+        return 0;
+    if (job->by_columns) {
+        *low_entry = IREC_REF_CORNER - read_high;
+        *high_entry = IREC_REF_CORNER - read_low;
+    } else {
+        *low_entry = IREC_REF_CORNER + read_low;
+        *high_entry = IREC_REF_CORNER + read_high;
+    }
+    return 1;
 }
 
 /* =============================================================================
