@@ -128,8 +128,8 @@ use both edges, a lane that projects onto the other side has a position and
 phase of its own. With the computation directions of the Luma Intra
 Prediction chapter every tap of a segment lies within ``LANES`` + 3
 consecutive entries, which is 7 at 4 lanes and 11 at 8. The span is placed
-from lane 0 alone and is 12 entries wide at either setting (section 4.5 of
-that chapter). The edge statistics unit computes the DC value and the plane
+from lane 0 alone and is ``LANES`` + 4 entries wide, 8 at 4 lanes and 12 at 8
+(section 4.5 of that chapter). The edge statistics unit computes the DC value and the plane
 and bilinear parameters from the aligned edge samples.
 
 Each lane performs 32-phase 4-tap angular interpolation, DC, plane and
