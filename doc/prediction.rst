@@ -351,8 +351,8 @@ over the lanes is needed. The span starts one entry below the lowest tap of
 lane 0, on the side that lane 0 projects onto. Every tap of the segment then
 lies at an offset of 0 to 11 at 8 lanes and 1 to 7 at 4 lanes. The network
 therefore delivers ``LANES`` + 4 entries, 12 at 8 lanes and 8 at 4, and each
-lane selects its four consecutive taps from one of ``LANES`` + 1 first
-offsets. At 4 lanes entry 0 of the span is never read. Modes 12 and 24 read one
+lane selects its four consecutive taps from its own first offset, 0 to 8 at
+8 lanes and 1 to 4 at 4 lanes. At 4 lanes entry 0 of the span is never read. Modes 12 and 24 read one
 entry per lane, and DC, plane and bilinear read the edges through the edge
 statistics.
 
