@@ -299,6 +299,33 @@ module irec_sequencer
     end
   end
 
+  // Length of the run of ones from bit 0. A prefix AND in four levels marks
+  // the run, and each bit of the count is an OR of the run's possible ends,
+  // in place of a chain of sixteen conditional increments.
+  function automatic logic [4:0] leading_ones(input logic [15:0] bits);
+    logic [15:0] run;
+    logic [31:0] padded;
+    logic [4:0]  count;
+
+    run = bits;
+    for (int step = 1; step < 16; step = step * 2) begin
+      for (int k = 15; k >= step; k--) begin
+        run[k] = run[k] & run[k - step];
+      end
+    end
+
+    padded = 32'(run);
+    count  = '0;
+    for (int bit_index = 0; bit_index < 5; bit_index++) begin
+      for (int k = (1 << bit_index) - 1; k < 16; k = k + (2 << bit_index)) begin
+        if (padded[k] && !padded[k + (1 << bit_index)]) begin
+          count[bit_index] = 1'b1;
+        end
+      end
+    end
+    return count;
+  endfunction
+
   always_comb begin
     logic        above;
     logic        left;
@@ -309,12 +336,12 @@ module irec_sequencer
     logic [5:0]  down_start;
     logic [31:0] right_bits;
     logic [31:0] down_bits;
+    logic [15:0] right_coded;
+    logic [15:0] down_coded;
     logic [4:0]  right_run;
     logic [4:0]  down_run;
     logic [11:0] right_room;
     logic [11:0] down_room;
-    logic        right_stop;
-    logic        down_stop;
 
     top_of_ctu  = (unit_y[4:0] == 5'd0);
     left_of_ctu = (unit_x[4:0] == 5'd0);
@@ -324,8 +351,6 @@ module irec_sequencer
     right_start = 6'(unit_x[4:0]) + 6'(unit_width);
     right_bits  = map_row >> right_start[4:0];
     right_room  = 12'(picture_width) - 12'(unit_x) - 12'(unit_width);
-    right_run   = '0;
-    right_stop  = 1'b0;
     for (int k = 0; k < 16; k++) begin
       logic unit_coded;
       if (top_of_ctu) begin
@@ -333,20 +358,15 @@ module irec_sequencer
       end else begin
         unit_coded = !right_start[5] && right_bits[k] && (6'(k) < 6'd32 - right_start);
       end
-      if (5'(k) < unit_width && unit_coded && !right_stop) begin
-        right_run = right_run + 5'd1;
-      end else begin
-        right_stop = 1'b1;
-      end
+      right_coded[k] = 5'(k) < unit_width && unit_coded;
     end
+    right_run = leading_ones(right_coded);
 
     // Left and below-left
     left       = (unit_x != 11'd0) && (left_of_ctu || map_left);
     down_start = 6'(unit_y[4:0]) + 6'(unit_height);
     down_bits  = map_column >> down_start[4:0];
     down_room  = 12'(picture_height) - 12'(unit_y) - 12'(unit_height);
-    down_run   = '0;
-    down_stop  = 1'b0;
     for (int k = 0; k < 16; k++) begin
       logic unit_coded;
       if (left_of_ctu) begin
@@ -354,12 +374,9 @@ module irec_sequencer
       end else begin
         unit_coded = !down_start[5] && down_bits[k] && (6'(k) < 6'd32 - down_start);
       end
-      if (5'(k) < unit_height && unit_coded && !down_stop) begin
-        down_run = down_run + 5'd1;
-      end else begin
-        down_stop = 1'b1;
-      end
+      down_coded[k] = 5'(k) < unit_height && unit_coded;
     end
+    down_run = leading_ones(down_coded);
 
     corner = (unit_x != 11'd0) && (unit_y != 11'd0) && (top_of_ctu || left_of_ctu || map_corner);
 
