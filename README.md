@@ -50,7 +50,7 @@ Changes after the freeze, each with its reason:
 |---|---|---|
 | 76d34c2 | the lazy corner samples of the reference builder are assigned by a fixed index (first tried as 474715c) | sign-off's RTL comparison read the rotation by a variable index as a loop and found 639 corner-store register bits differing from the netlist (`runs/signoff_first.rst`); a first try overflowed the global route by 29 tracks on the old floorplan (`runs/route_rtl_fix.rst`) and was taken back until the floorplan gave the window network room |
 | 2ef9ec0 | the reference file holds 195 entries (a lower side of 66, the corner, an upper side of 128) instead of 264, and the window's one-side region takes the last entry where it runs past the file | sign-off's RTL comparison found 620 registers of entries 0 to 61 with no partner in the netlist; no mode reads them or entries 257 to 263 (`make -C model range`), and synthesis had left 63 clock gates without a load, none after the change (`runs/synth_reference_file.rst`) |
-| the commit after 5ab5f54 | the sequencer counts the available above-right and below-left 4x4 units with a four-level prefix AND and a thermometer-to-binary step, in place of a chain of sixteen conditional increments | the worst placed path ran through the serial count, 31 stages (`runs/place_lanes4.rst`, section 4); on the synthesized netlist the path from the CU registers to the job queue falls from 32 to 27 stages and from 800 to 712 ps with ideal clocks and no wires; the change is a commit of its own so that it can be left out if the floorplan has the slack |
+| 312d66a | the sequencer counts the available above-right and below-left 4x4 units with a four-level prefix AND and a thermometer-to-binary step, in place of a chain of sixteen conditional increments | the worst placed path ran through the serial count, 31 stages (`runs/place_lanes4.rst`, section 4), and on the data-flow floorplan it kept only +10.7 and +11.3 ps at placement on the frozen RTL, within 15 ps of the period (`runs/floorplan_dataflow.rst`); on the synthesized netlist the path falls from 32 to 27 stages and from 800 to 712 ps with ideal clocks and no wires |
 
 ## Tools
 
