@@ -67,7 +67,7 @@ signoff-function:
 # -----------------------------------------------------------------------------
 
 # Constraints of both modes against the placed database, legal cells and
-# macros, and every supply pin on the grid
+# macros, every supply pin on the grid, and no cell without a load
 check-placed: $(BUILD)/place_detail.done
 	mkdir -p $(CHECKS)
 	CHECK_DB=$(PLACED_DB) CHECK_SDC=constraints/irec_func.sdc \
@@ -164,7 +164,7 @@ FAULT_RTL       = $(CASE_LOGS)/rtl_no_reset
 FLOORPLAN_CASES = good keepout_cell keepout_row keepout_blockage pin_side macro_orientation \
                   broken_chain chain_clock upper_layer utilization chains_swapped flow_layers
 OTHER_CASES     = slvt_good slvt_over placed_unmatched placed_unclocked placed_macro_overlap \
-                  placed_open_supply fourstate_no_reset scanshift_skip_flop
+                  placed_open_supply placed_unloaded fourstate_no_reset scanshift_skip_flop
 
 check-cases: $(addprefix case-floorplan-,$(FLOORPLAN_CASES)) $(addprefix case-,$(OTHER_CASES))
 
@@ -209,6 +209,8 @@ case-placed_macro_overlap: $(BUILD)/place_detail.done
 	$(call expect_fail,placed_macro_overlap,FAIL  macro,CHECK_FAULT=$(CASES)/placed_macro_overlap.tcl $(PLACED_CHECK))
 case-placed_open_supply: $(BUILD)/place_detail.done
 	$(call expect_fail,placed_open_supply,FAIL  supply pins,CHECK_FAULT=$(CASES)/placed_open_supply.tcl $(PLACED_CHECK))
+case-placed_unloaded: $(BUILD)/place_detail.done
+	$(call expect_fail,placed_unloaded,unloaded flip-flop:,CHECK_FAULT=$(CASES)/placed_unloaded.tcl $(PLACED_CHECK))
 
 # Four-state simulation of RTL with one control flop left without reset
 case-fourstate_no_reset:

@@ -183,6 +183,122 @@ foreach supply {VDD VSS} {
 }
 
 # -----------------------------------------------------------------------------
+# Cells without a load
+# -----------------------------------------------------------------------------
+
+# A cell fails when none of its outputs reaches a load. A load is an output
+# port of the block or an input pin of another cell, macros included, with
+# two exceptions. A scan input is no load, because a flip-flop that feeds
+# only the next one in its chain has no function. The input of a buffer or
+# inverter is a load only when its own output reaches one, so a driver is
+# judged through any buffers in between. A buffer or inverter that feeds only
+# scan inputs is wiring of its chain and passes, and so do the buffers of the
+# scan outputs, which drive ports. Filler, tap, decap and other cells without
+# a signal output are not checked. Tie cells are, like any logic.
+set unloaded_kinds {"clock gate" "flip-flop" "other cell"}
+foreach kind $unloaded_kinds {
+    set unloaded($kind) {}
+}
+set load_memo [dict create]
+
+proc is_scan_input {iterm} {
+    return [expr {[[$iterm getMTerm] getName] eq "SI" && [[[$iterm getInst] getMaster] findMTerm SE] ne "NULL"}]
+}
+
+proc is_repeater {inst} {
+    return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+proc net_has_load {net} {
+    if {[dict exists $::load_memo $net]} {
+        return [dict get $::load_memo $net]
+    }
+    dict set ::load_memo $net 0
+    set found 0
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] in {OUTPUT INOUT}} { set found 1 }
+    }
+    foreach iterm [$net getITerms] {
+        if {$found} break
+        if {![$iterm isInputSignal] || [is_scan_input $iterm]} continue
+        set inst [$iterm getInst]
+        if {[is_repeater $inst]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [net_has_load [$output getNet]]} {
+                    set found 1
+                }
+            }
+        } else {
+            set found 1
+        }
+    }
+    dict set ::load_memo $net $found
+    return $found
+}
+
+proc scan_wiring {net} {
+    set inputs 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        incr inputs
+        if {[is_scan_input $iterm]} continue
+        set inst [$iterm getInst]
+        if {![is_repeater $inst]} { return 0 }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && ([$output getNet] eq "NULL" || ![scan_wiring [$output getNet]])} {
+                return 0
+            }
+        }
+    }
+    return [expr {$inputs > 0 && [llength [$net getBTerms]] == 0}]
+}
+
+set checked 0
+foreach inst [$block getInsts] {
+    set outputs {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { lappend outputs $iterm }
+    }
+    if {[llength $outputs] == 0} continue
+    incr checked
+    set loaded 0
+    foreach output $outputs {
+        if {[$output getNet] ne "NULL" && [net_has_load [$output getNet]]} {
+            set loaded 1
+            break
+        }
+    }
+    if {$loaded} continue
+    if {[is_repeater $inst] && [llength $outputs] == 1 && [[lindex $outputs 0] getNet] ne "NULL" &&
+        [scan_wiring [[lindex $outputs 0] getNet]]} continue
+    set master [$inst getMaster]
+    if {[string match ICG* [$master getName]]} {
+        set kind "clock gate"
+    } elseif {[$master isSequential]} {
+        set kind "flip-flop"
+    } else {
+        set kind "other cell"
+    }
+    lappend unloaded($kind) "[$inst getName] ([$master getName])"
+}
+
+set unloaded_total 0
+foreach kind $unloaded_kinds {
+    incr unloaded_total [llength $unloaded($kind)]
+}
+if {$unloaded_total} {
+    set counts [lmap kind $unloaded_kinds { format "%d %ss" [llength $unloaded($kind)] $kind }]
+    fault "unloaded cells" "[join $counts {, }] drive no load"
+    foreach kind $unloaded_kinds {
+        foreach cell $unloaded($kind) {
+            puts "      unloaded $kind: $cell"
+        }
+    }
+} else {
+    passed "unloaded cells" "every one of $checked cells with an output drives a load"
+}
+
+# -----------------------------------------------------------------------------
 # Verdict
 # -----------------------------------------------------------------------------
 

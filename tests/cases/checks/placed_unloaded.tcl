@@ -1,0 +1,10 @@
+# =============================================================================
+# placed_unloaded.tcl  One scan flop cut from its loads
+# =============================================================================
+
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] findMTerm SI] eq "NULL"} continue
+    puts "fault: [$inst getName] loses its output net"
+    [$inst findITerm QN] disconnect
+    break
+}
