@@ -94,7 +94,7 @@ $(BUILD)/scan_swap.done: $(BUILD)/scan_swap.hash $(BUILD)/power.done
 
 place: $(BUILD)/place_detail.done
 
-$(BUILD)/place_global.hash: $(BUILD)/scan_swap.hash flow/place_global.tcl FORCE
+$(BUILD)/place_global.hash: $(BUILD)/scan_swap.hash flow/place_global.tcl flow/regions.tcl FORCE
 	$(hash_inputs)
 $(BUILD)/place_global.done: $(BUILD)/place_global.hash $(BUILD)/scan_swap.done
 	$(call layout_stage,place_global,flow/place_global.tcl)
@@ -118,12 +118,16 @@ picture: $(BUILD)/reports/6_place.png
 $(BUILD)/reports/6_place.png: $(BUILD)/place_detail.done flow/picture.tcl
 	PICTURE_DEF=$(BUILD)/6_place.def PICTURE_PNG=$@ $(call run_picture,flow/picture.tcl) 2>&1 | tee $(LOGS)/picture.log
 
-# Small picture of the final layout for the run records
-layout_picture: runs/layout.png runs/congestion.png
+# Small pictures of the final layout, the congestion and the placed units
+# for the run records
+layout_picture: runs/layout.png runs/congestion.png runs/floorplan.png
 
 runs/layout.png: $(BUILD)/finish.done flow/picture.tcl
 	PICTURE_DEF=$(BUILD)/final/irec.def PICTURE_PNG=$@ PICTURE_WIDTH=500 \
 	    $(call run_picture,flow/picture.tcl) 2>&1 | tee $(LOGS)/layout_picture.log
+
+runs/floorplan.png: $(BUILD)/place_detail.done scripts/floorplan_picture.py
+	$(PYTHON_EXE) scripts/floorplan_picture.py $(BUILD)/6_place.def $@ --lef $(LEF) 2>&1 | tee $(LOGS)/floorplan_picture.log
 
 runs/congestion.png: $(BUILD)/route_global.done scripts/congestion_picture.tcl
 	PICTURE_DEF=$(BUILD)/8_groute.def CONGESTION_MAP=$(BUILD)/reports/congestion_8_groute.map \
