@@ -23,9 +23,21 @@ for {set chain 0} {$chain < 16} {incr chain} {
 # 0.60 the window network's east-west buses overflowed the global routes.
 # The window's eight- and nine-input selects keep a site free on each side,
 # because their pins crowded the tracks where they stood together.
+source [file join [file dirname [info script]] regions.tcl]
+
 set wide_cells [get_lib_cells {*/OA33*_ASAP7_* */AO33*_ASAP7_* */OA222*_ASAP7_* */AO222*_ASAP7_*}]
 set_placement_padding -masters [lsort -unique [lmap cell $wide_cells { get_name $cell }]] -left 1 -right 1
 global_placement -timing_driven -density 0.50
+
+# The fences have done their work once the units are spread. Their members
+# are released, so that later buffers may stand anywhere, and the boxes stay
+# as guides for the reports.
+foreach region [$block getRegions] {
+    foreach group [$region getGroups] {
+        odb::dbGroup_destroy $group
+    }
+    $region setRegionType SUGGESTED
+}
 
 estimate_parasitics -placement
 report_stage 4_global
