@@ -21,31 +21,32 @@ set dbu   [$block getDbUnitsPerMicron]
 # Region
 # -----------------------------------------------------------------------------
 
-# Bounding box of the window network and the lanes it feeds.
-set x_min 1e12
-set y_min 1e12
-set x_max -1e12
-set y_max -1e12
-set count 0
-foreach inst [$block getInsts] {
-    if {![string match u_window.* [$inst getName]] && ![string match {g_lane\\\[*} [$inst getName]]} continue
-    set box [$inst getBBox]
-    set x_min [expr {min($x_min, [$box xMin])}]
-    set y_min [expr {min($y_min, [$box yMin])}]
-    set x_max [expr {max($x_max, [$box xMax])}]
-    set y_max [expr {max($y_max, [$box yMax])}]
-    incr count
+# The floorplan's own region of the window network, read by name from the
+# database. CONGESTION_REGION gives a box in um instead, for a layout made
+# before the regions, so that it is measured over the same ground.
+if {[info exists ::env(CONGESTION_REGION)]} {
+    set boxes [list [lmap value $::env(CONGESTION_REGION) { expr {round($value * $dbu)} }]]
+    set source "box given by CONGESTION_REGION"
+} else {
+    set region [$block findRegion window]
+    if {$region eq "NULL"} { error "congestion: $stage has no region named window" }
+    set boxes {}
+    foreach box [$region getBoundaries] {
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set source "placement region window"
 }
-if {$count == 0} { error "congestion: no u_window or g_lane cells in $stage" }
+if {[llength $boxes] == 0} { error "congestion: the window region of $stage has no box" }
 
 # -----------------------------------------------------------------------------
 # Usage
 # -----------------------------------------------------------------------------
 
 # The grid's usage holds the routes, the blocked tracks and the share that
-# the layer adjustment keeps back. A second route with every net left out
-# gives the last two alone, so the routes' demand is the difference, and the
-# capacity left to routes is the grid's less that baseline.
+# the layer adjustment keeps back. A route with every net left out gives the
+# last two alone, and a second one with no adjustment the blocked tracks
+# alone. Demand is the routes' tracks, and the full capacity the tracks that
+# no blockage or power strap takes, whatever the router keeps back.
 set grid    [$block getGCellGrid]
 set columns [llength [$grid getGridX]]
 set rows    [llength [$grid getGridY]]
@@ -53,26 +54,29 @@ set routing_layers {}
 foreach layer [$tech getLayers] {
     if {[$layer getRoutingLevel] >= 2 && [$layer getRoutingLevel] <= 7} { lappend routing_layers $layer }
 }
-foreach layer $routing_layers {
-    set name [$layer getName]
-    for {set x 0} {$x < $columns} {incr x} {
-        for {set y 0} {$y < $rows} {incr y} {
-            set capacity($name,$x,$y) [$grid getCapacity $layer $x $y]
-            set usage($name,$x,$y)    [$grid getUsage $layer $x $y]
+
+proc read_grid {array_name kind} {
+    upvar $array_name values
+    set grid [$::block getGCellGrid]
+    foreach layer $::routing_layers {
+        set name [$layer getName]
+        for {set x 0} {$x < $::columns} {incr x} {
+            for {set y 0} {$y < $::rows} {incr y} {
+                set values($name,$x,$y) [$grid get$kind $layer $x $y]
+            }
         }
     }
 }
 
+read_grid capacity Capacity
+read_grid usage    Usage
+
 global_route -skip_large_fanout_nets 0 -allow_congestion
-set grid [$block getGCellGrid]
-foreach layer $routing_layers {
-    set name [$layer getName]
-    for {set x 0} {$x < $columns} {incr x} {
-        for {set y 0} {$y < $rows} {incr y} {
-            set baseline($name,$x,$y) [$grid getUsage $layer $x $y]
-        }
-    }
-}
+read_grid kept_back Usage
+
+set_global_routing_layer_adjustment M2-M7 0.0
+global_route -skip_large_fanout_nets 0 -allow_congestion
+read_grid blocked Usage
 
 # -----------------------------------------------------------------------------
 # Report
@@ -86,44 +90,72 @@ proc line {text} {
     puts $::report $text
 }
 
-set x_first [$grid getXIdx [expr {round($x_min)}]]
-set x_last  [$grid getXIdx [expr {round($x_max) - 1}]]
-set y_first [$grid getYIdx [expr {round($y_min)}]]
-set y_last  [$grid getYIdx [expr {round($y_max) - 1}]]
+# Gcells whose centre lies in one of the region's boxes
+set grid_x [$grid getGridX]
+set grid_y [$grid getGridY]
+set die    [$block getDieArea]
+lappend grid_x [$die xMax]
+lappend grid_y [$die yMax]
+set region_cells {}
+for {set x 0} {$x < $columns} {incr x} {
+    set centre_x [expr {([lindex $grid_x $x] + [lindex $grid_x [expr {$x + 1}]]) / 2.0}]
+    for {set y 0} {$y < $rows} {incr y} {
+        set centre_y [expr {([lindex $grid_y $y] + [lindex $grid_y [expr {$y + 1}]]) / 2.0}]
+        foreach box $boxes {
+            lassign $box x_low y_low x_high y_high
+            if {$centre_x >= $x_low && $centre_x < $x_high && $centre_y >= $y_low && $centre_y < $y_high} {
+                lappend region_cells [list $x $y $centre_x $centre_y]
+                break
+            }
+        }
+    }
+}
+if {[llength $region_cells] == 0} { error "congestion: no gcell in the window region of $stage" }
 
 line "Global route congestion over the window network, stage $stage"
-line [format "Region: bounding box of %d u_window and g_lane cells, (%.1f, %.1f) to (%.1f, %.1f) um," \
-    $count [expr {$x_min / $dbu}] [expr {$y_min / $dbu}] [expr {$x_max / $dbu}] [expr {$y_max / $dbu}]]
-line [format "gcells %d to %d by %d to %d." $x_first $x_last $y_first $y_last]
-line "Demand is the routes' tracks, and capacity the tracks left to routes after"
-line "blockages and the layer adjustment. Overflow counts the tracks over capacity."
+line "Region: $source, [llength $region_cells] gcells in"
+foreach box $boxes {
+    line [format "  (%.1f, %.1f) to (%.1f, %.1f) um" {*}[lmap value $box { expr {$value / double($dbu)} }]]
+}
+line "Demand is the routes' tracks. Capacity is every track that no blockage or"
+line "power strap takes, before the router's layer adjustment. Overflow counts"
+line "the router's own tracks over its adjusted capacity."
 line ""
-line [format "%-6s %10s %10s %8s %9s %10s %8s" layer capacity demand share overflow hot_gcells verdict]
+line [format "%-6s %9s %9s %7s %9s %7s %-14s %9s %8s" \
+    layer capacity demand share overflow worst "at (um)" over_$limit% verdict]
 set misses 0
 foreach name $layers {
     set total_capacity 0.0
     set total_demand   0.0
     set overflow       0.0
     set hot            0
-    set cells          0
-    for {set x $x_first} {$x <= $x_last} {incr x} {
-        for {set y $y_first} {$y <= $y_last} {incr y} {
-            set free   [expr {$capacity($name,$x,$y) - $baseline($name,$x,$y)}]
-            set demand [expr {$usage($name,$x,$y) - $baseline($name,$x,$y)}]
-            set total_capacity [expr {$total_capacity + $free}]
-            set total_demand   [expr {$total_demand + $demand}]
-            if {$usage($name,$x,$y) > $capacity($name,$x,$y)} {
-                set overflow [expr {$overflow + $usage($name,$x,$y) - $capacity($name,$x,$y)}]
-            }
-            if {$free > 0 && $demand > $limit / 100.0 * $free} { incr hot }
-            incr cells
+    set counted        0
+    set worst          0.0
+    set worst_at       {0 0}
+    foreach cell $region_cells {
+        lassign $cell x y centre_x centre_y
+        set full   [expr {$capacity($name,$x,$y) - $blocked($name,$x,$y)}]
+        set demand [expr {$usage($name,$x,$y) - $kept_back($name,$x,$y)}]
+        if {$usage($name,$x,$y) > $capacity($name,$x,$y)} {
+            set overflow [expr {$overflow + $usage($name,$x,$y) - $capacity($name,$x,$y)}]
         }
+        if {$full <= 0} continue
+        set total_capacity [expr {$total_capacity + $full}]
+        set total_demand   [expr {$total_demand + $demand}]
+        set share [expr {100.0 * $demand / $full}]
+        if {$share > $worst} {
+            set worst $share
+            set worst_at [list [expr {$centre_x / $dbu}] [expr {$centre_y / $dbu}]]
+        }
+        if {$share > $limit} { incr hot }
+        incr counted
     }
-    set share [expr {100.0 * $total_demand / max($total_capacity, 1.0)}]
+    if {$counted == 0} { error "congestion: $name has no free track in the window region" }
+    set share [expr {100.0 * $total_demand / $total_capacity}]
     set verdict [expr {$overflow == 0 && $share <= $limit ? "PASS" : "MISS"}]
     if {$verdict eq "MISS"} { incr misses }
-    line [format "%-6s %10.0f %10.0f %7.1f%% %9.0f %9.1f%% %8s" $name $total_capacity $total_demand $share \
-        $overflow [expr {100.0 * $hot / $cells}] $verdict]
+    line [format "%-6s %9.0f %9.0f %6.1f%% %9.0f %6.1f%% %-14s %8.2f%% %8s" $name $total_capacity $total_demand \
+        $share $overflow $worst [format "(%.1f, %.1f)" {*}$worst_at] [expr {100.0 * $hot / $counted}] $verdict]
 }
 
 # Overflow over the whole die, which must also be none before detailed
@@ -142,8 +174,9 @@ foreach layer $routing_layers {
 line ""
 line [format "Overflow over the whole die, M2 to M7: %.0f tracks" $die_overflow]
 line ""
-line "hot_gcells is the share of gcells whose demand is over $limit% of their capacity."
-line "The target is no overflow and a share of at most $limit% on each layer."
+line "worst is the fullest gcell and over_$limit% the share of gcells fuller than $limit%."
+line "The target is no overflow and a share of at most $limit% of the region's"
+line "capacity on each layer."
 close $report
 
 # -----------------------------------------------------------------------------
@@ -151,16 +184,20 @@ close $report
 # -----------------------------------------------------------------------------
 
 # One line a gcell and layer, with capacity and demand as above, and the
-# region on the first line.
+# bounding box of the region on the first line.
+set x_min [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 0 }]]
+set y_min [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 1 }]]
+set x_max [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 2 }]]
+set y_max [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 3 }]]
 set map [open $build/reports/congestion_$stage.map w]
 puts $map "region $x_min $y_min $x_max $y_max"
 foreach layer $routing_layers {
     set name [$layer getName]
     for {set x 0} {$x < $columns} {incr x} {
         for {set y 0} {$y < $rows} {incr y} {
-            set free [expr {$capacity($name,$x,$y) - $baseline($name,$x,$y)}]
-            if {$free <= 0} continue
-            puts $map "$name $x $y $free [expr {$usage($name,$x,$y) - $baseline($name,$x,$y)}]"
+            set full [expr {$capacity($name,$x,$y) - $blocked($name,$x,$y)}]
+            if {$full <= 0} continue
+            puts $map "$name $x $y $full [expr {$usage($name,$x,$y) - $kept_back($name,$x,$y)}]"
         }
     }
 }
