@@ -98,7 +98,6 @@ foreach layer {M1 M2 M3 M4} {
 set macro_width  16.72
 set macro_height 84.0
 set macro_halo   2.0
-set channel      12.0
 set x_grid       0.432
 set y_grid       2.16
 
@@ -119,13 +118,13 @@ proc find_macros {pattern} {
 # Place a row from x along y, alternating MY and R0: the first pin edge faces
 # east, the next faces it across the channel, and so on. Returns the east edge
 # of the last macro.
-proc place_macro_row {macros x y} {
+proc place_macro_row {macros x y channel} {
     set index 0
     foreach inst $macros {
         set orientation [expr {$index % 2 == 0 ? "MY" : "R0"}]
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
         set east [expr {$x + $::macro_width}]
-        set gap  [expr {$index % 2 == 0 ? $::channel : 0.0}]
+        set gap  [expr {$index % 2 == 0 ? $channel : 0.0}]
         set x    [snap [expr {$east + $gap}] $::x_grid]
         incr index
     }
@@ -138,14 +137,20 @@ if {[llength $residual_banks] != 4 || [llength $line_banks] != 3} {
     error "floorplan: expected 4 residual and 3 line banks, found [llength $residual_banks] and [llength $line_banks]"
 }
 
-# Residual banks along the south edge from the west corner.
-set residual_end [place_macro_row $residual_banks 0.0 0.0]
+# Residual banks along the south edge from the west corner. Their channels
+# hold the read registers of two banks and much of the residual unit, whose
+# reads leave the channel on M3 and M5. At 12 um the lowest pins' nets
+# crossed the neighbouring banks on M6 instead, which filled M6 to 87% along
+# the south edge and left a track of overflow at the pins of u_res_bank1.
+set residual_channel 18.0
+set residual_end [place_macro_row $residual_banks 0.0 0.0 $residual_channel]
 
 # Line banks along the north edge, just east of the residual banks so that no
 # column holds two SRAMs. Both halos lie between the two rows.
 set line_start [snap [expr {$residual_end + 2 * $macro_halo}] $x_grid]
 set line_y     [expr {floor(($die_height - $macro_height) / $y_grid) * $y_grid}]
-set line_end   [place_macro_row $line_banks $line_start $line_y]
+set line_channel 12.0
+set line_end   [place_macro_row $line_banks $line_start $line_y $line_channel]
 if {$line_end + $macro_halo > $keepout_x} {
     error "floorplan: line banks end at $line_end um, inside the keep-out at $keepout_x um"
 }
