@@ -137,12 +137,11 @@ if {[llength $residual_banks] != 4 || [llength $line_banks] != 3} {
     error "floorplan: expected 4 residual and 3 line banks, found [llength $residual_banks] and [llength $line_banks]"
 }
 
-# Residual banks along the south edge from the west corner. Their channels
-# hold the read registers of two banks and much of the residual unit, whose
-# reads leave the channel on M3 and M5. At 12 um the lowest pins' nets
-# crossed the neighbouring banks on M6 instead, which filled M6 to 87% along
-# the south edge and left a track of overflow at the pins of u_res_bank1.
-set residual_channel 18.0
+# Residual banks along the south edge from the west corner. A channel of
+# 18 um left M6 over banks 1 and 2 as full as 12 um did, because the reads of
+# banks 0 and 1 cross them to the residual unit on M6, the one horizontal
+# layer open over an SRAM, so the channels keep 12 um.
+set residual_channel 12.0
 set residual_end [place_macro_row $residual_banks 0.0 0.0 $residual_channel]
 
 # Line banks along the north edge, just east of the residual banks so that no
