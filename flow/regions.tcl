@@ -59,15 +59,17 @@ set centre_east $keepout_west
 set centre_low  $south_strip
 set centre_high [expr {$line_south - $region_halo}]
 
-# Column widths follow each unit's cell area over a target density. Every
-# reference sample crosses the reference column towards one of its
-# neighbours, so M4 and M6 there ran at 55% where the two outer columns ran
-# at about 30%. The reference file therefore gets the lowest density and the
-# edge statistics, whose adder trees wire locally, the highest.
+# Column widths follow each unit's cell area over a target density. The
+# window gets a lower one, because its selects fan every reference sample
+# out over many tracks for few cells. Every sample also crosses the
+# reference column towards one of its neighbours, so M4 and M6 there run at
+# about 55% where the outer columns run at 30%. That share stayed the same
+# with the reference file at 45% of its column, because the crossings do not
+# depend on the spacing of the cells, so the file keeps the common density.
 set region_plan {
-    edge_stats  u_edge_stats.* 0.55
+    edge_stats  u_edge_stats.* 0.45
     reference   u_reference.*  0.45
-    window      u_window.*     0.40
+    window      u_window.*     0.35
 }
 
 proc unit_cells {pattern} {
