@@ -760,6 +760,27 @@ The SRAM clock pins join the tree with their planned lead, and the clock gates
 stand next to the registers they drive. ``reg_clk`` enters at the south edge
 beside the register port and drives only the front end.
 
+12.8 Routing congestion
+-----------------------
+
+The global route of the window network must have no overflow, and on each of
+M2 to M5 its demand must be at most 85% of the capacity of the window
+network's placement region. The region is the box that the floorplan gives
+the window network (``window`` in ``flow/regions.tcl``), not the bounding box
+of its cells, so that the figure covers the same ground in every run and a
+denser packing shows as a higher share.
+
+Demand is the number of tracks that the global routes take in the region's
+gcells. Capacity is every track of the layer in those gcells that no
+blockage or power strap takes. The router's layer adjustment, which keeps
+part of each layer back for the detailed router, is left out of the
+capacity, because it is a setting of the router and the target would
+otherwise move with it. Overflow is counted against the router's own
+adjusted capacity, over the whole die and on every routing layer.
+``scripts/congestion.tcl`` also reports the fullest gcell of each layer and
+the share of gcells above 85%, which show local crowding that the region's
+total hides. These two figures are reported and not limited.
+
 13 Throughput figures
 =====================
 
