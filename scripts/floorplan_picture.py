@@ -60,7 +60,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("png")
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--width", type=int, default=760)
+    parser.add_argument("--width", type=int, default=840)
     args = parser.parse_args()
 
     sizes = read_sizes(args.lef)
@@ -147,7 +147,7 @@ def main():
         view.insert_layer(view.end_layers(), properties)
     view.max_hier()
     view.zoom_fit()
-    height = round(args.width * (die[3] - die[1]) / (die[2] - die[0] + 95.0 * dbu))
+    height = round(args.width * (die[3] - die[1]) / (die[2] - die[0] + 125.0 * dbu))
     view.save_image(args.png, args.width, height)
 
     for (label, _, _), count in zip(UNITS, counts):
