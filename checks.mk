@@ -70,10 +70,12 @@ signoff-function:
 # macros, every supply pin on the grid, and no cell without a load
 check-placed: $(BUILD)/place_detail.done
 	mkdir -p $(CHECKS)
+	@status=0; \
 	CHECK_DB=$(PLACED_DB) CHECK_SDC=constraints/irec_func.sdc \
-	    $(call run_layout,scripts/check_placed.tcl) 2>&1 | tee $(CHECKS)/check_placed_func.log
+	    $(call run_layout,scripts/check_placed.tcl) 2>&1 | tee $(CHECKS)/check_placed_func.log || status=1; \
 	CHECK_DB=$(PLACED_DB) CHECK_SDC=constraints/irec_shift.sdc \
-	    $(call run_layout,scripts/check_placed.tcl) 2>&1 | tee $(CHECKS)/check_placed_shift.log
+	    $(call run_layout,scripts/check_placed.tcl) 2>&1 | tee $(CHECKS)/check_placed_shift.log || status=1; \
+	exit $$status
 
 check-floorplan: $(BUILD)/place_detail.done
 	mkdir -p $(CHECKS)
