@@ -199,6 +199,34 @@ which is within 15 ps, and +29.5 ps on 76d34c2. The figures at global route
 come from ``report_checks -to`` on the ``8_groute`` database with wires
 estimated from the global routes.
 
+The count's slack moves with the placement of the sequencer. In tries 2 and
+3 on 02568d9 it was the worst path at global route, at +10.7 ps and
++11.3 ps, and so within 15 ps of the period. It therefore has no margin
+that the floorplan can be relied on to keep.
+
+The classes of the 20 worst paths at global route in the other layouts were
+these (paths of each class in brackets):
+
+==================  ======================================================
+Layout              Classes
+==================  ======================================================
+76d34c2, old        lanes (14), reference to edge statistics (4), edge
+                    statistics (1), sequencer to window (1)
+02568d9, old        edge statistics (10), lanes (6), reference to edge
+                    statistics (2), sequencer to edge statistics (1),
+                    sequencer to window (1)
+76d34c2, try 2      edge statistics (8), sequencer (7), sequencer to edge
+                    statistics (4), lanes (1)
+02568d9, try 2      sequencer (20), all the serial count
+76d34c2, try 3      lanes (11), edge statistics (4), sequencer to edge
+                    statistics (2), window to lanes (2), edge statistics
+                    to lanes (1)
+02568d9, try 3      sequencer (11), edge statistics (7), reference to
+                    edge statistics (1), sequencer to edge statistics (1)
+==================  ======================================================
+
+Every one is a path between registers of the core clock.
+
 7 Detailed route and checks
 ==========================
 
