@@ -228,7 +228,7 @@ Layout              Classes
 Every one is a path between registers of the core clock.
 
 7 Detailed route and checks
-==========================
+===========================
 
 One detailed route of 76d34c2 on the new floorplan (``make route``, 8
 threads) ended with no violation that the router counts, in 18 s of
