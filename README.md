@@ -24,7 +24,7 @@ run in `runs/` that gave each one.
 | Subpartition turnaround | at most 10 cycles | 10 cycles | 02568d9 | bench run `workload` |
 | 32x32 CU without split | at most 1024 / lanes cycles (256) | 255 cycles | 02568d9 | bench run `workload` |
 | 16x16 CU in four 16x4 parts | at most 256 / lanes + 40 cycles (104) | 91 cycles | 02568d9 | bench run `workload` |
-| Global routing over the window network | no overflow, demand at most 85% on M2 to M5 | no overflow, at most 38.8% (M4) | 02568d9 | route_global_congestion |
+| Global routing over the window network | no overflow, demand at most 85% of the window region's tracks on M2 to M5 | no overflow, at most 31.9% (M4); 30.1% on 76d34c2 | 02568d9 | floorplan_dataflow |
 | Port registers from the mean clock arrival | within 30 ps | within 5.5 ps on the final wires | 02568d9 | signoff_first |
 | Static IR drop | at most 3% on each rail | 0.61% on VDD, an estimate (typical-only SRAM view) | 02568d9 | signoff_first |
 | SLVT share | at most 32% of cells | 18.0% of the final cells | 02568d9 | signoff_first |
@@ -76,7 +76,7 @@ Every target writes under `build/`, which is not part of the repository.
 | `make eco` | repair on extracted wires of what still fails |
 | `make finish` | fillers, final DEF, database, netlist, SDC, SPEF and the GDS |
 | `make views` | hand-off views: LEF abstract and Liberty at SS and FF |
-| `make picture`, `make layout_picture` | pictures of the placed and routed design |
+| `make picture`, `make layout_picture` | pictures of the placed and routed design, and of the placed cells by unit (`runs/floorplan.png`) |
 | `make early` | early sign-off of the placed design |
 | `make signoff` | rebuild from a clean build folder to GDS and views, then sign-off and the project's own checks |
 | `make -C model` | C reference model and its programs |
