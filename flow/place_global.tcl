@@ -18,13 +18,14 @@ for {set chain 0} {$chain < 16} {incr chain} {
         -buffer_cell BUFx4_ASAP7_75t_R -buffer_name scan_out_buffer_$chain -net_name scan_out_driven_$chain
 }
 
+# Regions of the reference data flow
+source [file join [file dirname [info script]] regions.tcl]
+
 # The free area outside the SRAMs is about one third full, so the target
 # density spreads the logic over it to leave room for the window buses. At
 # 0.60 the window network's east-west buses overflowed the global routes.
 # The window's eight- and nine-input selects keep a site free on each side,
 # because their pins crowded the tracks where they stood together.
-source [file join [file dirname [info script]] regions.tcl]
-
 set wide_cells [get_lib_cells {*/OA33*_ASAP7_* */AO33*_ASAP7_* */OA222*_ASAP7_* */AO222*_ASAP7_*}]
 set_placement_padding -masters [lsort -unique [lmap cell $wide_cells { get_name $cell }]] -left 1 -right 1
 global_placement -timing_driven -density 0.50
