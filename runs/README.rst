@@ -32,10 +32,9 @@ Run                     RTL         Stage        WNS (ps)    TNS (ns)   Hold    
 `route_rtl_fix`_        474715c     global       --          --         --      29        --   --
                                     route
 `signoff_first`_        02568d9     sign-off     +21.9       0.0        +3.2    0         0    53,748
-`floorplan_dataflow`_   76d34c2     global       +8.4        0.0        +4.5    0         --   26,876
-                                    route
-`floorplan_dataflow`_   02568d9     global       +16.2       0.0        -0.3    0         --   26,894
-                                    route
+`floorplan_dataflow`_   76d34c2     sign-off     +20.1       0.0        +2.7    0         0    26,876
+                                    slack
+`floorplan_dataflow`_   02568d9     ECO          +16.4       0.0        +7.7    0         0    26,894
 ======================  ==========  ===========  ==========  =========  ======  ========  ===  ===========
 
 .. _synth_first: synth_first.rst

@@ -230,15 +230,50 @@ Every one is a path between registers of the core clock.
 7 Detailed route and checks
 ===========================
 
-One detailed route of 76d34c2 on the new floorplan (``make route``, 8
-threads) ended with no violation that the router counts, in 18 s of
-routing. Setup slack on the flow's extraction was +15.0 ps with no failing
-endpoint, and hold slack +3.4 ps. The router left 2 violations among cells
-uncounted (DRT-9916, the first a ``Lef58EolKeepOut`` on M2), which were not
-examined further. The floorplan check (``make check-floorplan``) passes on
-the placed design. The placed design check (``make check-placed``) fails on
-both RTLs and in both modes on the 63 clock gates of reference entries 0 to
-61, which drive no load, and passes every other item:
+Both RTLs were then taken through detailed routing and the ECO stage on
+the new floorplan (``make route`` and ``make eco``, 8 threads). The router
+counted no violation on either, in under 20 s of routing each. It left 2
+violations among cells uncounted on each (DRT-9916, the first a
+``Lef58EolKeepOut`` on M2), which were not examined further. The table gives
+the slack on the flow's extraction.
+
+======================  ==============  ==============
+Figure                  76d34c2         02568d9
+======================  ==============  ==============
+Setup after route       +15.0 ps        +16.4 ps
+Hold after route        +3.4 ps         -7.0 ps
+Setup after ECO         +15.0 ps        +16.4 ps
+Hold after ECO          +3.4 ps         +7.7 ps
+Wire length             959,525 um      967,916 um
+======================  ==============  ==============
+
+On 02568d9 the routed hold misses were a scan input into a reconstruction
+flop in ``shift`` at FF (-7.0 ps) and the register port's request
+synchronizer in ``func`` at FF (-4.9 ps), both repaired by the ECO. On
+76d34c2 the ECO found nothing to repair, and the final stage put no cell and
+no M1 to M4 shape in the keep-out (``scripts/check_keepout.py``).
+
+After ``make finish`` on 76d34c2, the sign-off command's slack and
+electrical checks passed on the final DEF (``signoff run signoff/irec.toml
+--only slack,electrical``, 18 minutes with 4 jobs), with setup slack of
++20.1 ps and hold slack of +2.7 ps over both modes and all corners, on its
+own extraction:
+
+::
+
+  PASS  electrical   13 of 13 items passed, 1061 s
+  PASS  slack        36 of 36 items passed, 1063 s
+  figures: period_ns=0.88889 setup_slack_ns=0.020079 hold_slack_ns=0.002655
+
+The paths that touch the SRAMs rest on their typical-only view and are
+estimates.
+
+The congestion gate was seen to fail on the old floorplan of 76d34c2, on
+its 29 tracks of overflow, and on a database without a window region. The
+floorplan check (``make check-floorplan``) passes on the placed design of
+both RTLs. The placed design check (``make check-placed``) fails on both
+RTLs and in both modes on the 63 clock gates of reference entries 0 to 61,
+which drive no load, and passes every other item:
 
 ::
 
@@ -246,15 +281,14 @@ both RTLs and in both modes on the 63 clock gates of reference entries 0 to
   placed design check: 1 failed
 
 That miss is listed in ``signoff/pending`` until the reference file is
-resized.
+resized. The expected-fail case ``placed_unloaded`` passes, with the check
+naming the flip-flop that the case cuts from its net.
 
 8 Not checked
 =============
 
-02568d9 was taken to global route only on the new floorplan. The ECO,
-finish, GDS, views and sign-off stages were not run on either RTL, and hold
-at global route was left as the flow's repair at that stage leaves it
-(-0.3 ps on 02568d9). The worst gcell and the share of gcells above 85% are
-reported and not limited.
+The hand-off views and a whole sign-off run were not made on the new
+floorplan, and 02568d9 was not taken past the ECO stage. The worst gcell and
+the share of gcells above 85% are reported and not limited.
 
 .. _route_rtl_fix: route_rtl_fix.rst
