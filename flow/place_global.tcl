@@ -18,6 +18,9 @@ for {set chain 0} {$chain < 16} {incr chain} {
         -buffer_cell BUFx4_ASAP7_75t_R -buffer_name scan_out_buffer_$chain -net_name scan_out_driven_$chain
 }
 
+# Regions of the reference data flow
+source [file join [file dirname [info script]] regions.tcl]
+
 # The free area outside the SRAMs is about one third full, so the target
 # density spreads the logic over it to leave room for the window buses. At
 # 0.60 the window network's east-west buses overflowed the global routes.
@@ -26,6 +29,16 @@ for {set chain 0} {$chain < 16} {incr chain} {
 set wide_cells [get_lib_cells {*/OA33*_ASAP7_* */AO33*_ASAP7_* */OA222*_ASAP7_* */AO222*_ASAP7_*}]
 set_placement_padding -masters [lsort -unique [lmap cell $wide_cells { get_name $cell }]] -left 1 -right 1
 global_placement -timing_driven -density 0.50
+
+# The fences have done their work once the units are spread. Their members
+# are released, so that later buffers may stand anywhere, and the boxes stay
+# as guides for the reports.
+foreach region [$block getRegions] {
+    foreach group [$region getGroups] {
+        odb::dbGroup_destroy $group
+    }
+    $region setRegionType SUGGESTED
+}
 
 estimate_parasitics -placement
 report_stage 4_global

@@ -32,6 +32,9 @@ Run                     RTL         Stage        WNS (ps)    TNS (ns)   Hold    
 `route_rtl_fix`_        474715c     global       --          --         --      29        --   --
                                     route
 `signoff_first`_        02568d9     sign-off     +21.9       0.0        +3.2    0         0    53,748
+`floorplan_dataflow`_   76d34c2     sign-off     +20.1       0.0        +2.7    0         0    26,876
+                                    slack
+`floorplan_dataflow`_   02568d9     ECO          +16.4       0.0        +7.7    0         0    26,894
 `synth_ref_file`_       2ef9ec0     synthesis    -288 (est)  --         --      --        --   23,558
 ======================  ==========  ===========  ==========  =========  ======  ========  ===  ===========
 
@@ -45,4 +48,5 @@ Run                     RTL         Stage        WNS (ps)    TNS (ns)   Hold    
 .. _route_first: route_first.rst
 .. _route_rtl_fix: route_rtl_fix.rst
 .. _signoff_first: signoff_first.rst
+.. _floorplan_dataflow: floorplan_dataflow.rst
 .. _synth_ref_file: synth_reference_file.rst
