@@ -31,7 +31,7 @@ Run                     RTL         Stage        WNS (ps)    TNS (ns)   Hold    
 `route_first`_          02568d9     GDS          +15.8       0.0        +2.6    0         0    26,740
 `route_rtl_fix`_        474715c     global       --          --         --      29        --   --
                                     route
-`signoff_first`_        02568d9     sign-off     +21.9       0.0        +3.2    0         0    53,748
+`signoff_first`_        02568d9     sign-off     +21.9       0.0        +3.2    0         0    26,547
 `floorplan_dataflow`_   76d34c2     sign-off     +20.1       0.0        +2.7    0         0    26,876
                                     slack
 `floorplan_dataflow`_   02568d9     ECO          +16.4       0.0        +7.7    0         0    26,894
