@@ -906,6 +906,58 @@ static void case_availability(void)
     picture_tree(&policy);
 }
 
+/* The modes that no other case holds at each job shape with a side of 64,
+ * so that the runs together reach every mode at every job shape */
+static const int long_modes_64x64[] = {7, 8, 10, 11, 25, 26, 27, 28, 29};
+static const int long_modes_64x32[] = {2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17,
+    18, 19, 20, 21, 23, 24, 25, 26, 27, 28, 29, 30, 31, 32};
+static const int long_modes_32x64[] = {3, 4, 5, 7, 8, 9, 11, 12, 13, 14, 15, 16, 17, 18, 20,
+    21, 23, 24, 25, 26, 27, 28, 29, 30, 31, 32};
+static const int long_modes_64x16[] = {12, 13, 16, 18};
+static const int long_modes_16x64[] = {14, 18, 19, 20, 21, 22, 23};
+static const int long_modes_64x8[] = {3, 10, 12, 15, 19, 20, 21, 22, 26, 28, 30, 31};
+static const int long_modes_8x64[] = {4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17, 18, 19,
+    20, 22, 23, 24, 25, 26, 27, 28, 29, 30, 32};
+static const int long_modes_64x4[] = {3, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17, 18, 19,
+    20, 21, 22, 23, 24, 25, 26, 27, 28, 29, 30, 31, 32};
+static const int long_modes_4x64[] = {3, 4, 5, 6, 7, 8, 9, 11, 12, 13, 14, 15, 16, 17, 18, 19,
+    20, 21, 22, 23, 24, 25, 26, 27, 28, 29, 30, 31, 32};
+
+static void case_long_modes(void)
+{
+    static const struct region regions[] = {
+        {64, 64, 64, 9, LIST(long_modes_64x64), 2, NULL, 0},
+        {64, 64, 32, 30, LIST(long_modes_64x32), 2, NULL, 0},
+        {64, 32, 64, 26, LIST(long_modes_32x64), 2, NULL, 0},
+        {64, 64, 16, 4, LIST(long_modes_64x16), 2, NULL, 0},
+        {64, 16, 64, 7, LIST(long_modes_16x64), 2, NULL, 0},
+        {64, 64, 8, 12, LIST(long_modes_64x8), 2, NULL, 0},
+        {64, 8, 64, 27, LIST(long_modes_8x64), 2, NULL, 0},
+        {64, 64, 4, 29, LIST(long_modes_64x4), 2, NULL, 0},
+        {64, 4, 64, 29, LIST(long_modes_4x64), 2, NULL, 0},
+    };
+
+    begin_case(0x5a17a1ed000eull);
+    region_picture(regions, (int)(sizeof regions / sizeof regions[0]), 12);
+}
+
+/* Jobs of 4x4, one segment each, so that the next job's fetch from the line
+ * buffer is not done when R holds the job: 16x4 CUs in four parts side by
+ * side, then 4x16 CUs in four parts on top of each other, in every mode */
+static void case_turnaround(void)
+{
+    static const struct region side_by_side = {64, 16, 4, 64, LIST(all_modes), 0, LIST(quarter_vertical)};
+    static const struct region stacked = {64, 4, 16, 64, LIST(all_modes), 0, LIST(quarter_horizontal)};
+
+    begin_case(0x5a17a1ed000full);
+    walk.serial = 0;
+    add_picture(64, 64, 9);
+    tile(&side_by_side, 0, 0, 64, 64);
+    walk.serial = 0;
+    add_picture(64, 64, 10);
+    tile(&stacked, 0, 0, 64, 64);
+}
+
 /* Every mode at every shape with a side of 64, for long runs only */
 static void case_modes64(void)
 {
@@ -947,6 +999,8 @@ static const struct case_entry cases[] = {
     {"illegal",    case_illegal},
     {"pictures",   case_pictures},
     {"availability", case_availability},
+    {"long_modes", case_long_modes},
+    {"turnaround", case_turnaround},
 };
 
 int main(int argc, char **argv)
