@@ -16,7 +16,7 @@ include tools/eqcheck.mk
 include tools/simulate.mk
 
 .PHONY: ci signoff-function check-placed check-floorplan check-slvt netlist \
-        fourstate fourstate-rtl fourstate-netlist scanshift check-cases
+        fourstate fourstate-rtl fourstate-netlist scanshift check-cases check-bench-cases
 
 # -----------------------------------------------------------------------------
 # Continuous integration
@@ -221,3 +221,10 @@ case-scanshift_skip_flop: $(BUILD)/place_detail.done $(CELL_MODELS)
 	$(call expect_fail,scanshift_skip_flop,scanshift: FAIL,NETLIST_DB=$(PLACED_DB) NETLIST_OUT=$(CASE_LOGS)/skip_flop.v \
 	    CHECK_FAULT=$(CASES)/scanshift_skip_flop.tcl $(call run_layout,scripts/placed_netlist.tcl) && \
 	    $(SIM_TIMEOUT) $(call run_netlist_simulation,scanshift_tb,$(CELL_MODELS) tb/models/fakeram_256x128.sv $(CASE_LOGS)/skip_flop.v tests/scanshift/scanshift_tb.sv,+chains=$(CHAIN_REPORT)))
+
+# Reference index probe of the testbench with the allowed range narrowed to
+# entries 0 to 255. It builds the testbench, so it is kept out of CI.
+check-bench-cases: case-bench_index_range
+
+case-bench_index_range:
+	$(call expect_fail,bench_index_range,reference index 256,BENCH_LOGS=$(CASE_LOGS)/bench tests/run_bench.sh test=modes +index_high=255)

@@ -56,7 +56,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +case=sustained +ctu_rows=1",
-      "+test=modes +case=modes",
+      "+test=modes +case=modes,long_modes",
       "+test=splits +case=splits,asymmetric",
       "+test=review +case=both_edges,corner,long_sides",
       "+test=backpressure +case=writeback +seed=1",

@@ -150,7 +150,17 @@ module irec_tb;
   int errors = 0;
   int checks = 0;
 
+  // Probes bound into the RTL by the project's own runs print their tables
+  // on this event, before the verdict
+  event reports_due;
+  bit   finishing = 1'b0;
+
   task automatic finish_bench();
+    if (finishing)
+      return;
+    finishing = 1'b1;
+    -> reports_due;
+    #0.001;
     if (errors == 0 && checks == 0) begin
       errors++;
       $display("ERROR: the run made no check");
@@ -797,6 +807,24 @@ module irec_tb;
   int     port_turnaround = -1;
   int     port_pairs      = 0;
 
+  // Gaps at the port by kind of job change, between jobs whose rows leave
+  // in computation order and whose residuals were taken well ahead
+  localparam int GAP_KINDS = 4;
+  string  gap_name  [GAP_KINDS] = '{"within_cu", "angular_to_smooth", "cu_to_cu", "picture_to_picture"};
+  int     gap_pairs [GAP_KINDS] = '{default: 0};
+  int     gap_min   [GAP_KINDS] = '{default: 1 << 30};
+  int     gap_max   [GAP_KINDS] = '{default: -1};
+  longint previous_cu_end    = -1;
+  bit     previous_cu_rows   = 1'b0;
+
+  task automatic note_gap(input int kind, input int gap);
+    gap_pairs[kind]++;
+    if (gap < gap_min[kind])
+      gap_min[kind] = gap;
+    if (gap > gap_max[kind])
+      gap_max[kind] = gap;
+  endtask
+
   task automatic open_cu(input int index);
     int key;
     out_cu    = index;
@@ -871,6 +899,7 @@ module irec_tb;
     int span;
     int gap;
     int residual;
+    int last_job;
     d    = desc_memory[cu_desc[exp_cu[out_cu]]];
     span = int'(last_beat_cycle - out_cu_first_cycle) + 1;
     if (measure) begin
@@ -893,9 +922,13 @@ module irec_tb;
             port_pairs++;
             if (gap > port_turnaround)
               port_turnaround = gap;
+            note_gap((job_mode(d, j) >= 3 && job_mode(d, j + 1) <= 2) ? 1 : 0, gap);
           end
         end
       end
+      last_job         = (field_split(d) != 0) ? 3 : 0;
+      previous_cu_end  = job_last_cycle[last_job];
+      previous_cu_rows = mode_by_rows(job_mode(d, last_job)) && job_in_order[last_job];
     end
     out_cus_done++;
     open_cu(out_cu + 1);
@@ -908,6 +941,7 @@ module irec_tb;
     int beat;
     int job;
     int row;
+    int residual;
 
     if (rst_n === 1'b1 && rst_history[0] === 1'b0 && realign_on_reset)
       realign_output();
@@ -968,8 +1002,13 @@ module irec_tb;
           job_first_cycle[job] = cycle;
         job_last_cycle[job] = cycle;
 
-        if (out_beats == 0)
+        if (out_beats == 0) begin
           out_cu_first_cycle = cycle;
+          residual = cu_residual[exp_cu[out_cu]] + exp_length[out_cu] / ((field_split(d) != 0) ? 4 : 1) - 1;
+          if (measure && previous_cu_end >= 0 && previous_cu_rows && mode_by_rows(job_mode(d, 0)) &&
+              residual < res_pos && res_taken_cycle[residual] + 64 <= previous_cu_end)
+            note_gap(exp_first[out_cu] ? 3 : 2, int'(cycle - previous_cu_end));
+        end
         out_beats++;
         out_beats_done++;
         if (out_beats == exp_length[out_cu])
@@ -1153,6 +1192,7 @@ module irec_tb;
     start_cu = 0;
     while (start_cu < exp_count && cu_picture[exp_cu[start_cu]] < picture)
       start_cu++;
+    previous_cu_end = -1;
     open_cu(start_cu);
   endtask
 
@@ -1264,11 +1304,13 @@ module irec_tb;
     logic [31:0] config_value;
     logic [31:0] turnaround;
     logic [31:0] after_clear;
+    logic [31:0] directed;
     longint      first_cycle;
     int          lanes;
     int          ctu_rows;
     int          joined;
     real         rate;
+    string       worst_case;
 
     split_case_list("sustained");
     ctu_rows = 0;
@@ -1301,7 +1343,6 @@ module irec_tb;
       fail("the workload has no 16x16 CU in four 16x4 parts");
     else
       $display("FIGURE dt16_cycles %0d", dt16_cycles);
-    $display("FIGURE turnaround_cycles %0d", turnaround[23:16]);
     rate = real'(out_beats_done * 8) / real'(last_beat_cycle - first_cycle + 1);
     $display("FIGURE workload_samples_per_cycle %0.3f", rate);
     $display("turnaround at the output port, %0d job pairs by rows: largest %0d cycles; TURNAROUND.LAST %0d",
@@ -1325,6 +1366,33 @@ module irec_tb;
     reg_read(ADDR_TURNAROUND, after_clear);
     expect_equal("TURNAROUND after CLEAR_MAX", after_clear, {16'h0, 8'h0, turnaround[7:0]});
     reg_expect(ADDR_CONTROL, 32'h0, "CONTROL");
+
+    // Directed case of the design's worst turnaround, 4x4 jobs of one
+    // segment, in two pictures so that the port also sees a picture change
+    worst_case = "turnaround";
+    void'($value$plusargs("turnaround_case=%s", worst_case));
+    measure = 1'b1;
+    run_case(worst_case);
+    measure = 1'b0;
+    reg_read(ADDR_TURNAROUND, directed);
+    check_error(0, 32'hF);
+    check_counts(total_pictures, total_cus);
+    $display("turnaround case %s: TURNAROUND.MAX %0d, workload TURNAROUND.MAX %0d", worst_case, directed[23:16],
+             turnaround[23:16]);
+    checks++;
+    if (directed[23:16] < turnaround[23:16])
+      fail($sformatf("case %s does not reach the workload's largest turnaround", worst_case));
+
+    for (int kind = 0; kind < GAP_KINDS; kind++)
+      if (gap_pairs[kind] > 0)
+        $display("TURNAROUND port %-18s pairs %5d min %3d max %3d", gap_name[kind], gap_pairs[kind],
+                 gap_min[kind], gap_max[kind]);
+    if (directed[23:16] > turnaround[23:16])
+      turnaround[23:16] = directed[23:16];
+    $display("FIGURE turnaround_cycles %0d", turnaround[23:16]);
+    checks++;
+    if (turnaround[23:16] > TURNAROUND_LIMIT)
+      fail($sformatf("TURNAROUND.MAX is %0d, above the limit of %0d cycles", turnaround[23:16], TURNAROUND_LIMIT));
   endtask
 
   // ---------------------------------------------------------------------------
