@@ -121,3 +121,23 @@ reason = "with LANES = 4 a segment covers one column of 4x4 units, so the recons
 module = "irec_reconstruct"
 text   = ["(write_tile > 2'(OUTPUT_TILES - 1))", "(read_tile > 2'(OUTPUT_TILES - 1))"]
 reason = "the tile pointers are reset to 0 and wrap after OUTPUT_TILES - 1, so the code that these clamps catch is reached only from a start without reset"
+
+# -----------------------------------------------------------------------------
+# Planted faults, each caught by the testbench
+# -----------------------------------------------------------------------------
+
+[[fault]]
+patch = "tests/faults/turnaround_extra_cycle.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/staging_copy_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/picture_realign_removed.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/columns_not_exchanged.patch"
+fails = "bench"
