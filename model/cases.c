@@ -941,9 +941,9 @@ static void case_long_modes(void)
     region_picture(regions, (int)(sizeof regions / sizeof regions[0]), 12);
 }
 
-/* Jobs of 4x4, one segment each, so that the next job's fetch from the line
- * buffer is not done when R holds the job: 16x4 CUs in four parts side by
- * side, then 4x16 CUs in four parts on top of each other, in every mode */
+/* Chains of 4x4 jobs, whose next job's reference fetch can end after R holds
+ * the job's last segment: 16x4 CUs in four parts side by side, then 4x16 CUs
+ * in four parts on top of each other, in every mode */
 static void case_turnaround(void)
 {
     static const struct region side_by_side = {64, 16, 4, 64, LIST(all_modes), 0, LIST(quarter_vertical)};

@@ -1367,8 +1367,8 @@ module irec_tb;
     expect_equal("TURNAROUND after CLEAR_MAX", after_clear, {16'h0, 8'h0, turnaround[7:0]});
     reg_expect(ADDR_CONTROL, 32'h0, "CONTROL");
 
-    // Directed case of the design's worst turnaround, 4x4 jobs of one
-    // segment, in two pictures so that the port also sees a picture change
+    // Directed case of the design's worst turnaround, chains of 4x4 jobs, in
+    // two pictures so that the port also sees a picture change
     worst_case = "turnaround";
     void'($value$plusargs("turnaround_case=%s", worst_case));
     measure = 1'b1;
