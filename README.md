@@ -21,7 +21,7 @@ run in `runs/` that gave each one.
 |---|---|---|---|---|
 | Setup at SS, 0.63 V, 100 C, 1.125 GHz, `func` | slack of 0 or more | +21.9 ps, TNS 0 | 02568d9 | signoff_first |
 | Hold at SS and FF, both modes | slack of 0 or more | +3.2 ps (FF), +12.0 ps (SS) | 02568d9 | signoff_first |
-| Subpartition turnaround | at most 10 cycles | 10 cycles | 02568d9 | bench run `workload` |
+| Subpartition turnaround | at most 10 cycles | 10 cycles | 76d34c2 | bench run `workload` (case `turnaround`) |
 | 32x32 CU without split | at most 1024 / lanes cycles (256) | 255 cycles | 02568d9 | bench run `workload` |
 | 16x16 CU in four 16x4 parts | at most 256 / lanes + 40 cycles (104) | 91 cycles | 02568d9 | bench run `workload` |
 | Global routing over the window network | no overflow, demand at most 85% on M2 to M5 | no overflow, at most 38.8% (M4) | 02568d9 | route_global_congestion |
@@ -82,7 +82,8 @@ Every target writes under `build/`, which is not part of the repository.
 | `make -C model` | C reference model and its programs |
 | `make -C model cases` | the generated test cases in `tests/cases/` |
 | `make -C model check` | the model run on every case against its expected beats |
-| `tests/run_bench.sh` | top-level testbench, every run, with the throughput figures |
+| `tests/run_bench.sh` | top-level testbench, every run, with the throughput figures, the reference index table and the turnaround by kind of job change |
+| `make check-bench-cases` | the reference index check of the testbench, shown failing on a narrowed range |
 | `make -C tests/unit/periphery` | unit tests of the residual buffer, line buffer, registers and skid buffer |
 | `make -C tests/unit/control` | loop test of the control and reference units at three traffic settings |
 | `make -C tests/unit/control dr5_fault` | the reference file hold check of the loop test, shown failing on a forced entry |
@@ -109,6 +110,7 @@ own target in `checks.mk`.
 | `model/` | C reference model and test case generator |
 | `tb/` | top-level testbench and simulation models of kit cells |
 | `tests/cases/` | test cases written by the project |
+| `tests/faults/` | faults planted by sign-off, each caught by the testbench |
 | `tests/unit/` | unit testbenches |
 | `constraints/` | timing constraints of the functional and shift modes |
 | `flow/` | layout scripts, from floorplan to the hand-off views |
