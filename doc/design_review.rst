@@ -57,7 +57,11 @@ the test or run that covers it.
      - high
      - Indexes past the last sample of a side are clamped to it, as the
        decoding process pads, and the file stays at 264 entries.
-     - bench run ``review`` (case ``long_sides``)
+     - bench runs ``review`` (case ``long_sides``) and ``modes`` (case
+       ``long_modes``), with the reference index probe of
+       ``tests/run_bench.sh``: every entry read lies in the file and in the
+       job's sides, for every mode at every job size (Block Specification,
+       section 15.1)
    * - DR-5
      - Writing a job's edges back while it runs overwrites references it
        still reads. A 32x32 CU in four 8x32 parts in mode 15 reads left
@@ -88,7 +92,9 @@ the test or run that covers it.
        10-cycle target is unchanged.
      - bench run ``splits`` (case ``writeback``, 16x16 CUs in four 16x4
        parts in modes 24 to 32), bench run ``workload`` (monitor against
-       the output port)
+       the output port, and case ``turnaround``, the largest turnaround,
+       held to 10), and the turnaround probe of ``tests/run_bench.sh``
+       (Block Specification, section 14)
    * - DR-8
      - A 2.0 ns budget on scan ports in ``func`` leaves about -1.2 ns on the
        15 ``clk`` chains, and ``scan_in`` reaches the scan input arc of every

@@ -788,3 +788,176 @@ the first beat of the next is the count plus 8 / ``lanes`` - 1 cycles. The
 extra cycle at 4 lanes arises because a beat joins two segments, so a job's
 first beat leaves one cycle after R has held its second segment rather than
 its first.
+
+14 Turnaround by kind of job change
+===================================
+
+The limit of 10 cycles applies between the jobs of one CU (section 5). A job
+that starts a CU waits until the CU before has left the pipeline and written
+back its edges, and then fetches its references from the line buffer, so
+changes between CUs and pictures take longer and have no limit. They are
+given here so that the sustained rate can be derived.
+
+The table gives each kind of change in two ways. On R it is the count of the
+turnaround monitor (section 5.4), taken for every job change by a probe on
+register R in every run of ``tests/run_bench.sh``. At the port it is the gap
+from the last beat of one job to the first beat of the next, which the
+``workload`` run measures where both jobs are computed by rows and the
+second job's residuals were taken at least 64 cycles before. With 4 lanes
+the port gap is the count on R plus one (section 13). The figures are from
+the run of all twelve bench runs on the RTL of commit 76d34c2.
+
+=============================  ====  ====  =====  =====  =========================
+Kind of change                 R,    R,    Port,  Port,  Worst pair on R
+                               min   max   min    max
+=============================  ====  ====  =====  =====  =========================
+Within a CU                    8     10    9      11     4x4 jobs: mode 13 to 13
+                                                         by columns (``workload``),
+                                                         mode 1 to 1 by rows
+                                                         (``splits``)
+Within a CU, angular to DC,    8     10    9      9      4x4 jobs: mode 32 by
+plane or bilinear                                        columns to mode 0
+CU to CU                       17    --    18     30     --
+Picture to picture             15    --    16     16     --
+=============================  ====  ====  =====  =====  =========================
+
+Only the fewest cycles are given on R between CUs, because there the count
+also holds the wait for the next CU's residuals, descriptors and reference
+fetch, up to 461 cycles in the runs. The port figures between CUs are taken
+with the streams ahead.
+
+The largest turnaround within a CU, 10 cycles, comes from chains of 4x4
+jobs, which take four segments each. The next job's fetch of the side that
+is not staged starts one cycle after the job before it starts. It mostly
+takes 6 to 9 cycles and ends before R holds that job's last segment, but
+some fetches take 11 cycles and end one cycle after it, so the next job
+starts two cycles after R rather than in the same cycle. The case
+``turnaround`` in the ``workload`` run holds 384 such job changes in every
+mode, and the run fails when its ``TURNAROUND.MAX`` is above 10 or below the
+largest count of the workload before it. It reads 10.
+
+15 Verification
+===============
+
+15.1 Reference index range
+--------------------------
+
+The bench script binds a probe into the window network that records, for
+every job, the lowest and highest reference file entry read. For the angular
+modes these are the span base and the four taps of every lane, with the
+clamp of section 8 applied in the modes that read one side. For modes 0, 1,
+2, 12 and 24 they are the edge entries that each lane reads at its position
+and its line. Every entry read must lie in the file (0 to ``REF_SIZE`` - 1),
+and every tap and edge entry in the sides of its job (Luma Intra
+Prediction, section 3.5), or the run fails. The probe reaches inside the
+design, which sign-off's bench may not do, so it is bound in only by
+``tests/run_bench.sh`` and does not run in sign-off.
+
+The script prints one line for each mode and job size in
+``build/tb/logs/index_table.txt``. The twelve runs together reach all 825
+groups of 33 modes and 25 job sizes, with the case ``long_modes`` in the
+``modes`` run. The next table sums them by the sides that the modes read.
+
+=========================  ======  =====  ======  =======  ========  =============
+Modes                      Groups  Jobs   Lowest  Highest  Reach     Taps clamped
+=========================  ======  =====  ======  =======  ========  =============
+3 to 11, 25 to 32          425     2255   127     256      370       255,087 in
+                                                                     187 groups
+13 to 23                   275     1521   62      192      192       none
+0, 1, 2, 12 and 24         125     1518   64      192      192       none
+=========================  ======  =====  ======  =======  ========  =============
+
+The reach is the highest position before the clamp: mode 3 at 64x64 reaches
+entry 370 (``above[241]``), and mode 32 at 64x64 entry 322, so both read
+entry 256 in place of every position past it, as do modes 4 to 6, 30 and 31
+at 64x64. No read leaves the file. ``make check-bench-cases`` runs the
+``modes`` run with the allowed range narrowed to 0 to 255, and the run fails
+on entry 256 of mode 3 at 64x32.
+
+15.2 Mutants
+------------
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic,
+and replaces those that a proof shows to change no output. The figures of
+``signoff run signoff/irec.toml --only mutants`` are given below, before and
+after the probes and cases of section 15.1 and section 14 were added.
+
+==============================  ==========  ==========  ===========
+Draw                            Before      After       Bar
+==============================  ==========  ==========  ===========
+All modules                     26 of 30    26 of 30    26 of 30
+Control logic                   19 of 20    19 of 20    14 of 20
+==============================  ==========  ==========  ===========
+
+Each survivor was traced through the RTL. None changes an output that a
+test can observe at 4 lanes, so none has a new test, and each is listed
+below with its reason. Sign-off's proof left them undecided within its time
+limit, and they stay survivors in its figures.
+
+=====================  ====  =================================  ============================================
+Module                 Line  Change                             Why no test reaches it
+=====================  ====  =================================  ============================================
+``irec_edge_stats``    285   bit 0 of the constant in           The term of the first line feeds every
+                             ``far_left_rows_next`` inverted    bilinear job and is caught, so the survivor
+                                                                is the second line's. Only a paired segment
+                                                                uses that line, and with ``LANES`` = 4 no
+                                                                segment pairs two lines: the lanes select
+                                                                ``row_base[1]`` only in jobs by columns,
+                                                                which are never DC, plane or bilinear.
+``irec_clock_gate``    14    clock inverted at the gate of      The sample register then loads on the
+(``u_reconstruct``,          one output tile sample             falling edge, with the enable and data that
+tile 1, beat 0,                                                 R holds for the whole cycle. A beat is read
+sample 6)                                                       only in a cycle after all its segments are
+                                                                in, so no beat changes. Only timing would
+                                                                show it.
+``irec_sram``          33    ``enable & ~write`` stuck at 1,    The read register then loads in every cycle.
+(``u_res_bank0``)            so ``read_pending`` is always      The residual unit takes a bank's read data
+                             set                                only in the second cycle after its read,
+                                                                when the register holds that read in both
+                                                                designs.
+``irec_window``        108   ``mode >= 7'd13`` becomes          Only mode 12 changes, and mode 12 does not
+                             ``mode >= 7'd12`` in the region    load the region register (it reads edge
+                             select                             samples, not the span).
+``irec_reconstruct``   682   ``tile_closed[read_index]`` stuck  ``tile_count`` is set with ``tile_closed``
+                             at 1 in ``beat_last``              and cleared with it, so an open tile has a
+                                                                count of 0 and ``read_beat`` never equals
+                                                                the count less 1 (15).
+=====================  ====  =================================  ============================================
+
+15.3 Planted faults
+-------------------
+
+Four faults, each a patch in ``tests/faults/``, are planted by sign-off's
+``faults`` check in a copy of the project, and each must make the testbench
+fail. Each was also applied by hand to a copy outside the repository and
+the bench run there with ``tests/run_bench.sh``. The table gives the runs
+that failed.
+
+===============================  ==============================================  ============================
+Patch                            Fault                                           Runs that fail
+===============================  ==============================================  ============================
+``turnaround_extra_cycle``       the sequencer waits one more cycle before       ``backpressure``
+                                 every job start
+``staging_copy_late``            the staging array is copied into the            9 of 12: all but ``modes``,
+                                 reference file one cycle late                   ``reset_edges`` and
+                                                                                 ``registers``, which hold no
+                                                                                 CU with a split
+``picture_realign_removed``      realignment does not compare picture numbers    ``illegal`` and ``realign``
+``columns_not_exchanged``        a CU computed by columns is fetched without     10 of 12: all but
+                                 the exchange of left and above                  ``reset_edges`` and
+                                                                                 ``registers``
+===============================  ==============================================  ============================
+
+With ``turnaround_extra_cycle`` the turnaround of a job change that waits
+for R grows from 8 to 9 cycles, but the largest count stays 10 in every run,
+so the limit check of the ``workload`` run does not catch it. The job
+changes that reach 10 wait for the next job's fetch (section 14), and
+counted from R that wait does not grow with the added cycle. Why it does
+not was not traced further. The
+``backpressure`` run catches the fault, because a stall at a job boundary
+hides the added cycle and ``TURNAROUND.LAST`` reads 8 with the stall and 9
+without it. Two other faults of one added cycle were tried in a copy, a
+fetch seen one cycle late by the sequencer and a job's first segment issued
+one cycle after its start. Both left the largest count at 10 and every run
+passing, so no fault of one added sequencer cycle was found that raises the
+turnaround to 11.
