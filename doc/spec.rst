@@ -856,7 +856,9 @@ design, which sign-off's bench may not do, so it is bound in only by
 The script prints one line for each mode and job size in
 ``build/tb/logs/index_table.txt``. The twelve runs together reach all 825
 groups of 33 modes and 25 job sizes, with the case ``long_modes`` in the
-``modes`` run. The next table sums them by the sides that the modes read.
+``modes`` run. That case adds about 6 s to the runs, which took 30 to 41 s
+together, depending on the other load of the machine. The next table sums
+the groups by the sides that the modes read.
 
 =========================  ======  =====  ======  =======  ========  =============
 Modes                      Groups  Jobs   Lowest  Highest  Reach     Taps clamped
@@ -931,7 +933,11 @@ Four faults, each a patch in ``tests/faults/``, are planted by sign-off's
 ``faults`` check in a copy of the project, and each must make the testbench
 fail. Each was also applied by hand to a copy outside the repository and
 the bench run there with ``tests/run_bench.sh``. The table gives the runs
-that failed.
+that failed in those copies. ``signoff run signoff/irec.toml --only faults``
+passed 4 of 4, and named as the catching run ``workload`` for
+``staging_copy_late`` and ``columns_not_exchanged``, ``illegal`` for
+``picture_realign_removed`` and ``backpressure`` for
+``turnaround_extra_cycle``.
 
 ===============================  ==============================================  ============================
 Patch                            Fault                                           Runs that fail
