@@ -16,7 +16,7 @@ include tools/equivalence.mk
 include tools/simulate.mk
 
 .PHONY: ci signoff-function check-placed check-floorplan check-slvt check-views netlist \
-        fourstate fourstate-rtl fourstate-netlist scanshift check-cases check-bench-cases
+        fourstate fourstate-rtl fourstate-netlist scanshift check-cases check-bench-cases bench-probes
 
 # -----------------------------------------------------------------------------
 # Continuous integration
@@ -25,8 +25,9 @@ include tools/simulate.mk
 # Each step runs in its own make call with its log in build, so that one
 # failure does not stop the others. Steps after the placement need its
 # database and are not run when it fails.
-CI_STEPS        = signoff-function place check-placed equivalence-placed early \
-                  check-floorplan check-slvt fourstate scanshift check-cases
+CI_STEPS        = signoff-function bench-probes check-bench-cases place check-placed \
+                  equivalence-placed early check-floorplan check-slvt fourstate scanshift \
+                  check-cases
 CI_AFTER_LAYOUT = check-placed equivalence-placed early check-floorplan check-slvt \
                   fourstate scanshift check-cases
 
@@ -246,9 +247,12 @@ case-scanshift_skip_flop: $(BUILD)/place_detail.done $(CELL_MODELS)
 	    CHECK_FAULT=$(CASES)/scanshift_skip_flop.tcl $(call run_layout,scripts/placed_netlist.tcl) && \
 	    $(SIM_TIMEOUT) $(call run_netlist_simulation,scanshift_tb,$(CELL_MODELS) tb/models/fakeram_256x128.sv $(CASE_LOGS)/skip_flop.v tests/scanshift/scanshift_tb.sv,+chains=$(CHAIN_REPORT)))
 
-# Reference index probe of the testbench with the allowed range narrowed to
-# entries 0 to 255. It builds the testbench, so it is kept out of CI.
+# The testbench with its probes, every run, and the reference index probe
+# with the allowed range narrowed to entries 0 to 193
+bench-probes:
+	tests/run_bench.sh
+
 check-bench-cases: case-bench_index_range
 
 case-bench_index_range:
-	$(call expect_fail,bench_index_range,reference index 256,BENCH_LOGS=$(CASE_LOGS)/bench tests/run_bench.sh test=modes +index_high=255)
+	$(call expect_fail,bench_index_range,reference index 194,BENCH_LOGS=$(CASE_LOGS)/bench tests/run_bench.sh test=modes +index_high=193)

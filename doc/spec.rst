@@ -891,18 +891,18 @@ the groups by the sides that the modes read.
 =========================  ======  =====  ======  =======  ========  =============
 Modes                      Groups  Jobs   Lowest  Highest  Reach     Taps clamped
 =========================  ======  =====  ======  =======  ========  =============
-3 to 11, 25 to 32          425     2255   127     256      370       255,087 in
+3 to 11, 25 to 32          425     2255   65      194      308       255,087 in
                                                                      187 groups
-13 to 23                   275     1521   62      192      192       none
-0, 1, 2, 12 and 24         125     1518   64      192      192       none
+13 to 23                   275     1521   0       130      130       none
+0, 1, 2, 12 and 24         125     1518   2       130      130       none
 =========================  ======  =====  ======  =======  ========  =============
 
 The reach is the highest position before the clamp: mode 3 at 64x64 reaches
-entry 370 (``above[241]``), and mode 32 at 64x64 entry 322, so both read
-entry 256 in place of every position past it, as do modes 4 to 6, 30 and 31
+entry 308 (``above[241]``), and mode 32 at 64x64 entry 260, so both read
+entry 194 in place of every position past it, as do modes 4 to 6, 30 and 31
 at 64x64. No read leaves the file. ``make check-bench-cases`` runs the
-``modes`` run with the allowed range narrowed to 0 to 255, and the run fails
-on entry 256 of mode 3 at 64x32.
+``modes`` run with the allowed range narrowed to 0 to 193, and the run fails
+on entry 194 of mode 3 at 64x32.
 
 15.2 Mutants
 ------------
