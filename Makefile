@@ -144,7 +144,8 @@ early: $(BUILD)/place_detail.done
 
 cts: $(BUILD)/cts.done
 
-$(BUILD)/cts.hash: $(BUILD)/place_detail.hash flow/cts.tcl scripts/clock_skew.tcl $(LAYOUT_HOOKS) FORCE
+$(BUILD)/cts.hash: $(BUILD)/place_detail.hash flow/cts.tcl scripts/clock_skew.tcl $(SHIFT_SDC) \
+            constraints/irec_func_layout.sdc $(LAYOUT_HOOKS) FORCE
 	$(hash_inputs)
 $(BUILD)/cts.done: $(BUILD)/cts.hash $(BUILD)/place_detail.done
 	$(call run_layout,flow/cts.tcl) 2>&1 | tee $(LOGS)/cts.log

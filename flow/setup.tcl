@@ -80,11 +80,13 @@ proc read_stage {name} {
 }
 
 # Functional constraints, and once the tree is built (clock_tree_built) the
-# scan shift constraints as a second mode, so that repair also sees the scan
-# ports. Port budgets then count from the registers' mean clock arrival.
+# port hold margin of the layout and the scan shift constraints as a second
+# mode, so that repair also sees the scan ports. Port budgets then count from
+# the registers' mean clock arrival.
 proc read_constraints {} {
     read_sdc -mode func constraints/irec_func.sdc
     if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        read_sdc -mode func constraints/irec_func_layout.sdc
         read_sdc -mode shift constraints/irec_shift.sdc
         set scenes [lmap scene [sta::scenes] { $scene name }]
         foreach corner $::corners {
