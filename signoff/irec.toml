@@ -141,3 +141,19 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/columns_not_exchanged.patch"
 fails = "bench"
+
+# -----------------------------------------------------------------------------
+# Hand-off views, committed in views/ by make handoff
+# -----------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/irec.lef"
+built     = "build/flow/views/irec.lef"
+
+[[rebuilt]]
+committed = "views/irec_ss.lib"
+built     = "build/flow/views/irec_ss.lib"
+
+[[rebuilt]]
+committed = "views/irec_ff.lib"
+built     = "build/flow/views/irec_ff.lib"
