@@ -210,6 +210,14 @@ $(BUILD)/finish.done: $(BUILD)/finish.hash $(BUILD)/eco.done
 	cp $(BUILD)/reports/scan_chains_7_cts.txt $(BUILD)/final/scan_chains.txt
 	@touch $@
 
+# Worst setup paths of the final layout at SS, classed by unit
+worst_paths: $(BUILD)/finish.done
+	IREC_CORNER=slow PATHS_STAGE=final/irec PATHS_SPEF=$(BUILD)/final/irec.spef \
+	    $(call run_layout,scripts/worst_paths.tcl) > $(LOGS)/worst_paths.log 2>&1
+	cat $(BUILD)/reports/worst_paths_irec.txt
+
+.PHONY: worst_paths
+
 # -----------------------------------------------------------------------------
 # Hand-off views
 # -----------------------------------------------------------------------------
