@@ -817,8 +817,15 @@ extra cycle at 4 lanes arises because a beat joins two segments, so a job's
 first beat leaves one cycle after R has held its second segment rather than
 its first.
 
-14 Turnaround by kind of job change
-===================================
+14 Turnaround and congestion figures
+=====================================
+
+The block's two figures of its own, the turnaround between jobs and the
+routing congestion over the window network, are given here for the
+signed-off design.
+
+14.1 Turnaround by kind of job change
+-------------------------------------
 
 The limit of 10 cycles applies between the jobs of one CU (section 5). A job
 that starts a CU waits until the CU before has left the pipeline and written
@@ -833,7 +840,9 @@ from the last beat of one job to the first beat of the next, which the
 ``workload`` run measures where both jobs are computed by rows and the
 second job's residuals were taken at least 64 cycles before. With 4 lanes
 the port gap is the count on R plus one (section 13). The figures are from
-the run of all twelve bench runs on the RTL of commit 76d34c2.
+the run of all twelve bench runs by ``tests/run_bench.sh`` on the RTL of
+the signed-off commit d059b7e, and equal those of the earlier RTL of commit
+76d34c2.
 
 =============================  ====  ====  =====  =====  =========================
 Kind of change                 R,    R,    Port,  Port,  Worst pair on R
@@ -863,6 +872,31 @@ starts two cycles after R rather than in the same cycle. The case
 ``turnaround`` in the ``workload`` run holds 384 such job changes in every
 mode, and the run fails when its ``TURNAROUND.MAX`` is above 10 or below the
 largest count of the workload before it. It reads 10.
+
+14.2 Congestion over the window network
+---------------------------------------
+
+The global route of the signed-off layout (stage ``8_groute`` of
+``make signoff`` at commit d059b7e, ``runs/signoff_release.rst``) meets the
+target of section 12.8 over the window network's region, a box from (183.1,
+5.0) to (217.7, 121.1) um. The table gives each layer's demand against its
+full track capacity in that region, the fullest gcell and the share of
+gcells above 85%. The global route has no overflow on any layer over the
+whole die.
+
+=====  ===========  ========  =======  ===============  ==============  ==========
+Layer  Capacity     Demand    Share    Fullest gcell    at (um)         Above 85%
+=====  ===========  ========  =======  ===============  ==============  ==========
+M2     130,457      22,441    17.2%    75.0%            (185.5, 53.3)   0.00%
+M3     188,636      41,058    21.8%    72.7%            (183.8, 32.8)   0.00%
+M4     140,427      44,464    31.7%    80.0%            (183.3, 27.1)   0.00%
+M5     133,574      20,889    15.6%    66.7%            (185.0, 21.4)   0.00%
+=====  ===========  ========  =======  ===============  ==============  ==========
+
+The map of the whole die is ``runs/congestion.png``. Its fullest areas lie
+outside the window region, over the reference file's column on M4 and M6
+and on M6 over residual banks 1 and 2 along the south edge
+(``runs/floorplan_dataflow.rst``).
 
 15 Verification
 ===============

@@ -1,0 +1,130 @@
+==============================
+Sign-off of the closure design
+==============================
+
+1 Result
+========
+
+``make signoff`` in a clean clone at commit d059b7e rebuilt the design from
+synthesis to GDS and the hand-off views, ran the sign-off command in both
+modes at SS, TT and FF, and then the project's own checks. Every check of
+the sign-off command passed, and so did every check of the project:
+
+::
+
+  SIGNOFF PASS irec: 30 passed; not applicable: frozen, antenna, levels, record
+
+The RTL is that of the first sign-off (``runs/signoff_first.rst``) with three
+changes, each listed in the README's freeze table: the lazy corner samples
+by a fixed index (76d34c2), the reference file sized to the 195 entries that
+a mode can read (2ef9ec0) and the parallel count of available 4x4 units
+(312d66a). The floorplan is the data-flow floorplan of
+``runs/floorplan_dataflow.rst``, and the layout repair keeps 12 ps of hold
+margin at the data inputs (ee0f3b7). The pending list is empty.
+
+The run took 145 minutes of wall time: 10 for the rebuild to the views on 8
+threads, 129 for the sign-off command with 4 jobs, and 6 for the project's
+checks. The rebuild gave the same views as the build from which they were
+committed, byte for byte, and the ``rebuilt`` check passed. The figures are
+in ``runs/signoff.csv``, written with ``--record`` and committed in d2098b5.
+
+2 Figures
+=========
+
+The table gives the worst slack of each mode and corner on sign-off's own
+extraction, with 5% OCV. Setup in ``shift`` is that of the 200 MHz shift
+clock, with the crossings' 888.9 ps bound. TNS is 0 in every mode and
+corner.
+
+=======  ======  ==============  ==============
+Mode     Corner  Setup           Hold
+=======  ======  ==============  ==============
+func     SS      +19.2 ps        +15.4 ps
+func     TT      +188.5 ps       +12.3 ps
+func     FF      +235.9 ps       +4.8 ps
+shift    SS      +256.9 ps       +15.4 ps
+shift    TT      +468.4 ps       +9.9 ps
+shift    FF      +584.3 ps       +2.3 ps
+=======  ======  ==============  ==============
+
+The other figures, with those of the first sign-off beside them, are these.
+
+======================================  ================  ================  ===========
+Figure                                  First sign-off    This run          Limit
+======================================  ================  ================  ===========
+RTL comparison                          fail (639         pass              pass
+                                        registers, 320
+                                        loops)
+Synthesized cells                       89,330            89,486            --
+Placed cells in the final DEF           101,937           103,335           --
+Cell area                               16,716 um2        16,740 um2        --
+Outline                                 53,747.7 um2      53,747.7 um2      53,747.0 to
+                                                                            53,748.5
+Setup, func SS                          +21.9 ps          +19.2 ps          0
+Hold, worst                             +3.2 ps           +2.3 ps           0
+Window region, M2 / M3 / M4 / M5        at most 39.3%     17.2 / 21.8 /     85%
+                                        (cell box)        31.7 / 15.6%
+Global route overflow                   0                 0                 0
+Static drop                             0.64%             0.72%             3%
+Power, ``workload`` at TT               70.1 mW           69.5 mW           --
+SLVT share                              18.0%             18.8%             32%
+Port registers from the mean arrival    5.5 ps            7.0 ps            30 ps
+Mutants, all and control                26 / 30, 14 / 20  26 / 30, 19 / 20  26, 14
+Planted faults caught                   none planted      4 of 4            all
+======================================  ================  ================  ===========
+
+The congestion of the first sign-off was taken over the bounding box of the
+window and lane cells, and this run's over the window region of the
+floorplan, as the specification now defines it (section 12.8), so the two
+are not the same measure. The hold figure of this run is the shift mode at
+FF, where scan paths between neighbouring flip-flops have the least margin.
+
+3 Project checks
+================
+
+After the sign-off command, ``make signoff`` ran the project's own checks on
+the final design. Each passed.
+
+* Port registers within 7.0 ps (SS) and 4.5 ps (FF) of the mean clock
+  arrival on ``clk``, 1.4 and 1.5 ps on ``reg_clk``.
+* SLVT share 18.8% of 103,335 cells (LVT 18,026, RVT 65,845, SLVT 19,464).
+* ``read_views.py`` on the views: 43 items pass, including the keep-out open
+  on M1 to M4, the supply pins on M7 alone and every port's margin against
+  its budget (``doc/integration.rst``, section 6).
+* Scan shift through all 16 chains (1,432 or 1,433 flip-flops on ``clk``, 80
+  on ``reg_clk``) with no mismatch.
+* Four-state check of the RTL and the final netlist: no unknown control
+  output after reset.
+
+4 Worst paths
+=============
+
+``make worst_paths`` on the same layout (its build in the working tree gave
+the same views) reads the 20 worst setup paths at SS on the flow's own
+extraction. They fall into four classes:
+
+=================================  =====  ============
+Class                              Paths  Worst
+=================================  =====  ============
+inside the edge statistics         16     +12.6 ps
+window network to lanes            1      +22.4 ps
+inside the lanes                   2      +26.5 ps
+inside the sequencer               1      +27.2 ps
+=================================  =====  ============
+
+The edge statistics' bilinear corner and plane slope registers lead. The
+sequencer's count of available 4x4 units, the worst placed path of the first
+layout, now has +27.2 ps.
+
+5 What was not checked
+======================
+
+The sign-off command's notes name what it left out. DRC ran on 110 of the
+die's 546 windows. LVS traced the metal to the cells' pins, as the kit has no
+LVS deck. The SRAM has a typical view only, so its paths, its power and the
+static drop are estimates. The RTL comparison and the equivalence check held
+``scan_en`` at 0, and 1,118 of 65,749 compare points of the RTL comparison
+rest on 20,000 random cycles. There are no antenna rules in the kit.
+
+The release run, ``signoff run signoff/irec.toml --release``, was started at
+commit d2098b5 (d059b7e with these figures) on the same build, and had not ended when this record was written.

@@ -9,32 +9,67 @@ follows the trial synthesis (`runs/place_lanes4.rst`).
 
 ![Routed layout of irec](runs/layout.png)
 
-## Status
+![Placed cells of irec by unit, with the macros, keep-out, pins and the regions of the edge statistics, reference file and window network](runs/floorplan.png)
 
-The design is routed to GDS and is not signed off: the first whole sign-off
-run passed 27 checks and failed the RTL comparison, which stands in
-`signoff/pending` (`runs/signoff_first.rst`). The table lists the targets of
-the specification against the figures measured, with the RTL commit and the
-run in `runs/` that gave each one.
+The second picture, drawn from the placed database by `make layout_picture`,
+shows the placement against the data flow: line banks on the north edge, the
+residual banks in the southwest, and the edge statistics, reference file and
+window network in their columns, with the lanes and reconstruction to the
+east.
 
-| Target | Limit | Measured | RTL | Run |
-|---|---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 1.125 GHz, `func` | slack of 0 or more | +21.9 ps, TNS 0 | 02568d9 | signoff_first |
-| Hold at SS and FF, both modes | slack of 0 or more | +3.2 ps (FF), +12.0 ps (SS) | 02568d9 | signoff_first |
-| Subpartition turnaround | at most 10 cycles | 10 cycles | 76d34c2 | bench run `workload` (case `turnaround`) |
-| 32x32 CU without split | at most 1024 / lanes cycles (256) | 255 cycles | 02568d9 | bench run `workload` |
-| 16x16 CU in four 16x4 parts | at most 256 / lanes + 40 cycles (104) | 91 cycles | 02568d9 | bench run `workload` |
-| Global routing over the window network | no overflow, demand at most 85% of the window region's tracks on M2 to M5 | no overflow, at most 31.9% (M4); 30.1% on 76d34c2 | 02568d9 | floorplan_dataflow |
-| Port registers from the mean clock arrival | within 30 ps | within 5.5 ps on the final wires | 02568d9 | signoff_first |
-| Static IR drop | at most 3% on each rail | 0.61% on VDD, an estimate (typical-only SRAM view) | 02568d9 | signoff_first |
-| SLVT share | at most 32% of cells | 18.0% of the final cells | 02568d9 | signoff_first |
-| Placed cells | about 50,000 | 97,499 after placement, 101,937 final, taps and fillers aside | 02568d9 | place_lanes4, signoff_first |
-| Utilization of the outline | 47% at the scan netlist | 48.6% of the free area after placement, 259.2 x 207.4 um | 02568d9 | place_lanes4 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass, `rtl` fails (pending) | 02568d9 | signoff_first |
+## Targets
 
-The block is 1.8 times the plan's 50,000 cells at 4 lanes. The reference
-builder and the edge statistics hold 38% of them and do not shrink with the
-lane count (`runs/place_lanes4.rst`).
+The table lists the targets of the specification against the figures of the
+signed-off design, commit d059b7e, with the run in `runs/` that gave each.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass, pending list empty | signoff_release |
+| Setup at SS, 0.63 V, 100 C, 1.125 GHz, `func` | slack of 0 or more | +19.2 ps, TNS 0 | signoff_release |
+| Hold at SS, TT and FF, both modes | slack of 0 or more | +2.3 ps (`shift`, FF), +4.8 ps (`func`, FF) | signoff_release |
+| Subpartition turnaround | at most 10 cycles | 10 cycles, case `turnaround` | bench run `workload` |
+| 32x32 CU without split | at most 1024 / lanes cycles (256) | 255 cycles | bench run `workload` |
+| 16x16 CU in four 16x4 parts | at most 256 / lanes + 40 cycles (104) | 91 cycles | bench run `workload` |
+| Global routing over the window network | no overflow, demand at most 85% of the window region's tracks on M2 to M5 | no overflow; M2 17.2%, M3 21.8%, M4 31.7%, M5 15.6% | signoff_release |
+| Outline | 53,747.0 to 53,748.5 um2 | 259.200 x 207.360 um, 53,747.7 um2 | signoff_release |
+| Port registers from the mean clock arrival | within 30 ps | within 7.0 ps | signoff_release |
+| Static IR drop | at most 3% on each rail | 0.72%, an estimate (typical-only SRAM view) | signoff_release |
+| SLVT share | at most 32% of cells | 18.8% of 103,335 cells | signoff_release |
+| Placed cells | about 50,000 | 103,335 in the final DEF, 89,486 synthesized | signoff_release |
+
+## Release 1.0
+
+The block is signed off at commit d059b7e: `make signoff` in a clean clone
+gave `SIGNOFF PASS` with the project's own checks passing
+(`runs/signoff_release.rst`). Its figures are recorded in `runs/signoff.csv`
+(commit d2098b5, which changes nothing else). It is the candidate for release
+1.0. The release run of the sign-off command (`--release`) on the same
+build had not ended when this was written, so release 1.0 is not yet
+recorded and no tag is set.
+
+Closed in this release: the RTL comparison passes, the reference file holds
+only the 195 entries that a mode reads and no cell is left without a load,
+the window network has its own region in a floorplan drawn from the data
+flow, and the congestion target is measured over that region
+(`runs/floorplan_dataflow.rst`). The hand-off LEF and Liberty models are in
+`views/`, and the integration notes are in `doc/integration.rst`.
+
+Open, with their reasons in the documents named:
+
+- The block is about twice the plan's 50,000 cells at 4 lanes. The edge
+  statistics and the reference builder, which do not shrink with the lane
+  count, hold 38% of it (`runs/place_lanes4.rst`).
+- Five mutants survive, each traced and none reachable at 4 lanes (Block
+  Specification, section 15.2). The planted fault of one more sequencer cycle
+  per job is caught by the `backpressure` run and not by the turnaround limit,
+  because the largest turnaround stays 10 with it (section 15.3).
+- The testbench's runs take 30 to 41 s together, against sign-off's 40 s,
+  depending on the load of the machine.
+- DRC is sampled on 110 of 546 windows, LVS traces connectivity only, and the
+  SRAM has a typical view only, so its figures are estimates.
+- The AVS3 decoding process's intra prediction clause was not at hand, so
+  the reference file's size is derived from the model and the computation
+  directions (Luma Intra Prediction, section 3.5).
 
 ## RTL freeze
 
@@ -77,7 +112,10 @@ Every target writes under `build/`, which is not part of the repository.
 | `make route` | detailed route |
 | `make eco` | repair on extracted wires of what still fails |
 | `make finish` | fillers, final DEF, database, netlist, SDC, SPEF and the GDS |
-| `make views` | hand-off views: LEF abstract and Liberty at SS and FF |
+| `make views` | hand-off views: GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF and the SDC of both modes |
+| `make handoff` | copies the LEF and both Liberty models into `views/` |
+| `make check-views` | reads the views as the SoC would: pins, keep-out, supply pins and port margins |
+| `make worst_paths` | the 20 worst setup paths of the final layout at SS, by unit |
 | `make picture`, `make layout_picture` | pictures of the placed and routed design, and of the placed cells by unit (`runs/floorplan.png`) |
 | `make early` | early sign-off of the placed design |
 | `make signoff` | rebuild from a clean build folder to GDS and views, then sign-off and the project's own checks |
@@ -120,6 +158,7 @@ own target in `checks.mk`.
 | `flow/` | layout scripts, from floorplan to the hand-off views |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration and the specification's limits |
+| `views/` | hand-off LEF and Liberty at SS and FF, written by `make handoff` |
 | `tools/` | tool commands, synthesis script and tool versions |
 | `runs/` | run table, run records and the sign-off record |
 | `design.json` | design description read by sign-off |
