@@ -127,4 +127,17 @@ static drop are estimates. The RTL comparison and the equivalence check held
 rest on 20,000 random cycles. There are no antenna rules in the kit.
 
 The release run, ``signoff run signoff/irec.toml --release``, was started at
-commit d2098b5 (d059b7e with these figures) on the same build, and had not ended when this record was written.
+commit d2098b5 (d059b7e with these figures) on the same build with 8 jobs. It was stopped after 53 minutes, at the
+session's landing deadline, with 20 checks passed, 2 not applicable and none
+failed:
+
+::
+
+  PASS  lock, rebuilt, design, size, structure, bench, coverage, crossings,
+        equiv, placement, lvs, gatesim, power, electrical, parasitics, slack,
+        corners, grid, macros, rtl
+  N/A   frozen, antenna
+
+It had not yet reported ir, drc, routing, mutants, faults, clocks, sdc,
+constrained, exceptions, levels, goals and record, and gave no verdict, so
+release 1.0 is not recorded.

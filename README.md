@@ -44,7 +44,8 @@ gave `SIGNOFF PASS` with the project's own checks passing
 (`runs/signoff_release.rst`). Its figures are recorded in `runs/signoff.csv`
 (commit d2098b5, which changes nothing else). It is the candidate for release
 1.0. The release run of the sign-off command (`--release`) on the same
-build had not ended when this was written, so release 1.0 is not yet
+build was stopped after 20 of its checks had passed and none had failed,
+before its verdict (`runs/signoff_release.rst`), so release 1.0 is not yet
 recorded and no tag is set.
 
 Closed in this release: the RTL comparison passes, the reference file holds
