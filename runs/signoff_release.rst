@@ -88,7 +88,7 @@ the final design. Each passed.
 * Port registers within 7.0 ps (SS) and 4.5 ps (FF) of the mean clock
   arrival on ``clk``, 1.4 and 1.5 ps on ``reg_clk``.
 * SLVT share 18.8% of 103,335 cells (LVT 18,026, RVT 65,845, SLVT 19,464).
-* ``read_views.py`` on the views: 43 items pass, including the keep-out open
+* ``read_views.py`` on the views: every item passes, including the keep-out open
   on M1 to M4, the supply pins on M7 alone and every port's margin against
   its budget (``doc/integration.rst``, section 6).
 * Scan shift through all 16 chains (1,432 or 1,433 flip-flops on ``clk``, 80
