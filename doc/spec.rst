@@ -841,8 +841,8 @@ from the last beat of one job to the first beat of the next, which the
 second job's residuals were taken at least 64 cycles before. With 4 lanes
 the port gap is the count on R plus one (section 13). The figures are from
 the run of all twelve bench runs by ``tests/run_bench.sh`` on the RTL of
-the signed-off commit d059b7e, and equal those of the earlier RTL of commit
-76d34c2.
+the signed-off commit d059b7e (the RTL of release 1.0, commit 0d949b8),
+and equal those of the earlier RTL of commit 76d34c2.
 
 =============================  ====  ====  =====  =====  =========================
 Kind of change                 R,    R,    Port,  Port,  Worst pair on R
@@ -877,7 +877,8 @@ largest count of the workload before it. It reads 10.
 ---------------------------------------
 
 The global route of the signed-off layout (stage ``8_groute`` of
-``make signoff`` at commit d059b7e, ``runs/signoff_release.rst``) meets the
+``make signoff`` at commit d059b7e, and the same figures at release 1.0,
+commit 0d949b8, ``runs/signoff_release.rst``) meets the
 target of section 12.8 over the window network's region, a box from (183.1,
 5.0) to (217.7, 121.1) um. The table gives each layer's demand against its
 full track capacity in that region, the fullest gcell and the share of

@@ -37,6 +37,7 @@ Run                     RTL         Stage        WNS (ps)    TNS (ns)   Hold    
 `floorplan_dataflow`_   02568d9     ECO          +16.4       0.0        +7.7    0         0    26,894
 `synth_ref_file`_       2ef9ec0     synthesis    -288 (est)  --         --      --        --   23,558
 `signoff_release`_      d059b7e     sign-off     +19.2       0.0        +2.3    0         0    26,572
+`signoff_release`_      0d949b8     release      +19.2       0.0        +2.3    0         0    26,572
 ======================  ==========  ===========  ==========  =========  ======  ========  ===  ===========
 
 .. _synth_first: synth_first.rst

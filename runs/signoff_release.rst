@@ -5,32 +5,92 @@ Sign-off of the closure design
 1 Result
 ========
 
-``make signoff`` in a clean clone at commit d059b7e rebuilt the design from
-synthesis to GDS and the hand-off views, ran the sign-off command in both
-modes at SS, TT and FF, and then the project's own checks. Every check of
-the sign-off command passed, and so did every check of the project:
+Release 1.0 is commit 0d949b8. A clean clone of it, with an empty build
+folder, ran ``make signoff``, which rebuilt the design from synthesis to GDS
+and the hand-off views, ran the sign-off command in both modes at SS, TT and
+FF, and then the project's own checks. Every check of both passed:
 
 ::
 
   SIGNOFF PASS irec: 30 passed; not applicable: frozen, antenna, levels, record
 
-The RTL is that of the first sign-off (``runs/signoff_first.rst``) with three
-changes, each listed in the README's freeze table: the lazy corner samples
-by a fixed index (76d34c2), the reference file sized to the 195 entries that
-a mode can read (2ef9ec0) and the parallel count of available 4x4 units
-(312d66a). The floorplan is the data-flow floorplan of
-``runs/floorplan_dataflow.rst``, and the layout repair keeps 12 ps of hold
-margin at the data inputs (ee0f3b7). The pending list is empty.
+On the same build, the release run of the sign-off command followed,
+``signoff run signoff/irec.toml --release -j 8``, with the release bars and
+nothing open. It passed every check, and its ``record`` check found each of
+the 22 recorded figures within its bound of ``runs/signoff.csv``:
 
-The run took 145 minutes of wall time: 10 for the rebuild to the views on 8
-threads, 129 for the sign-off command with 4 jobs, and 6 for the project's
-checks. The rebuild gave the same views as the build from which they were
-committed, byte for byte, and the ``rebuilt`` check passed. The figures are
-in ``runs/signoff.csv``, written with ``--record`` and committed in d2098b5.
+::
+
+  SIGNOFF PASS irec: 31 passed; not applicable: frozen, antenna, levels
+
+``make signoff`` took 121 minutes of wall time (06:14 to 08:15 on 21
+December 2026): 8 for the rebuild to the views on 8 threads, and the rest
+for the sign-off command with 4 jobs and the project's checks. The release
+run took 75 minutes with 8 jobs (08:27 to 09:42). Its testbench runs took
+53 s in all, beside the other jobs, and the command noted that over 40 s
+slows its gate-level simulation and mutant runs; in ``make signoff`` with 4
+jobs they stayed under 40 s, and no note was given. The rebuilt views equal
+the committed ones byte for byte, and ``rebuilt`` passed in both runs.
+``--record`` wrote the figures to ``runs/signoff.csv`` with the same values
+as the sign-off of d059b7e, so the file did not change.
+
+Commit 0d949b8 differs from d059b7e, the closure design signed off before
+(section 6), only in documents, run records, the recorded figures and the
+``make worst_paths`` report script, which no build step reads. The RTL is
+that of the first sign-off (``runs/signoff_first.rst``) with three changes,
+each listed in the README's freeze table: the lazy corner samples by a fixed
+index (76d34c2), the reference file sized to the 195 entries that a mode can
+read (2ef9ec0) and the parallel count of available 4x4 units (312d66a). The
+floorplan is the data-flow floorplan of ``runs/floorplan_dataflow.rst``, and
+the layout repair keeps 12 ps of hold margin at the data inputs (ee0f3b7).
+The pending list is empty.
+
+The check lines of the release run, with their times in seconds from its
+start (notes left out):
+
+::
+
+  N/A   frozen       the configuration freezes nothing
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  rebuilt      3 of 3 items passed, 2 s
+  PASS  size         2 of 2 items passed, 70 s
+  PASS  structure    7 of 7 items passed, 85 s
+  PASS  design       14 of 14 items passed, 96 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  bench        16 of 16 items passed, 229 s
+  PASS  coverage     12 of 12 items passed, 371 s
+  PASS  crossings    6 of 6 items passed, 378 s
+  PASS  equiv        6 of 6 items passed, 382 s
+  PASS  placement    4 of 4 items passed, 1525 s
+  PASS  grid         7 of 7 items passed, 1629 s
+  PASS  gatesim      24 of 24 items passed, 1782 s
+  PASS  macros       7 of 7 items passed, 1803 s
+  PASS  lvs          7 of 7 items passed, 1886 s
+  PASS  parasitics   3 of 3 items passed, 2010 s
+  PASS  electrical   13 of 13 items passed, 2010 s
+  PASS  slack        36 of 36 items passed, 2016 s
+  PASS  corners      11 of 11 items passed, 2017 s
+  PASS  power        4 of 4 items passed, 2190 s
+  PASS  drc          3 of 3 items passed, 2601 s
+  PASS  rtl          7 of 7 items passed, 2617 s
+  PASS  ir           2 of 2 items passed, 2634 s
+  PASS  mutants      2 of 2 items passed, 2859 s
+  PASS  exceptions   3 of 3 items passed, 3502 s
+  PASS  clocks       16 of 16 items passed, 3503 s
+  PASS  constrained  19 of 19 items passed, 3503 s
+  PASS  sdc          21 of 21 items passed, 3503 s
+  PASS  routing      5 of 5 items passed, 4080 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        5 of 5 items passed, 0 s
+  PASS  faults       4 of 4 items passed, 385 s
+  PASS  record       22 of 22 items passed, 0 s
+  SIGNOFF PASS irec: 31 passed; not applicable: frozen, antenna, levels
 
 2 Figures
 =========
 
+The figures below are those of release 1.0. ``make signoff`` and the release
+run read the same values, and so did the sign-off of d059b7e (section 6).
 The table gives the worst slack of each mode and corner on sign-off's own
 extraction, with 5% OCV. Setup in ``shift`` is that of the 200 MHz shift
 clock, with the crossings' 888.9 ps bound. TNS is 0 in every mode and
@@ -48,6 +108,7 @@ shift    FF      +584.3 ps       +2.3 ps
 =======  ======  ==============  ==============
 
 The other figures, with those of the first sign-off beside them, are these.
+The column "This run" holds release 1.0's.
 
 ======================================  ================  ================  ===========
 Figure                                  First sign-off    This run          Limit
@@ -99,8 +160,8 @@ the final design. Each passed.
 4 Worst paths
 =============
 
-``make worst_paths`` on the same layout (its build in the working tree gave
-the same views) reads the 20 worst setup paths at SS on the flow's own
+``make worst_paths`` on the layout of d059b7e, which the release rebuilt with
+the same views and the same congestion and timing reports, reads the 20 worst setup paths at SS on the flow's own
 extraction. They fall into four classes:
 
 =================================  =====  ============
@@ -126,18 +187,13 @@ static drop are estimates. The RTL comparison and the equivalence check held
 ``scan_en`` at 0, and 1,118 of 65,749 compare points of the RTL comparison
 rest on 20,000 random cycles. There are no antenna rules in the kit.
 
-The release run, ``signoff run signoff/irec.toml --release``, was started at
-commit d2098b5 (d059b7e with these figures) on the same build with 8 jobs. It was stopped after 53 minutes, at the
-session's landing deadline, with 20 checks passed, 2 not applicable and none
-failed:
+6 Earlier runs
+==============
 
-::
-
-  PASS  lock, rebuilt, design, size, structure, bench, coverage, crossings,
-        equiv, placement, lvs, gatesim, power, electrical, parasitics, slack,
-        corners, grid, macros, rtl
-  N/A   frozen, antenna
-
-It had not yet reported ir, drc, routing, mutants, faults, clocks, sdc,
-constrained, exceptions, levels, goals and record, and gave no verdict, so
-release 1.0 is not recorded.
+``make signoff`` in a clean clone at commit d059b7e, the closure design,
+gave the same verdict and the same figures as the release above, in 145
+minutes. Its figures were written with ``--record`` and committed in
+d2098b5. A release run started at d2098b5 on that build with 8 jobs was
+stopped after 53 minutes, at a session's landing deadline, with 20 checks
+passed, 2 not applicable and none failed, and gave no verdict. The release
+run at 0d949b8 in section 1 replaces it.

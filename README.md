@@ -19,8 +19,8 @@ east.
 
 ## Targets
 
-The table lists the targets of the specification against the figures of the
-signed-off design, commit d059b7e, with the run in `runs/` that gave each.
+The table lists the targets of the specification against the figures of
+release 1.0, commit 0d949b8, with the run in `runs/` that gave each.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -39,21 +39,27 @@ signed-off design, commit d059b7e, with the run in `runs/` that gave each.
 
 ## Release 1.0
 
-The block is signed off at commit d059b7e: `make signoff` in a clean clone
-gave `SIGNOFF PASS` with the project's own checks passing
-(`runs/signoff_release.rst`). Its figures are recorded in `runs/signoff.csv`
-(commit d2098b5, which changes nothing else). It is the candidate for release
-1.0. The release run of the sign-off command (`--release`) on the same
-build was stopped after 20 of its checks had passed and none had failed,
-before its verdict (`runs/signoff_release.rst`), so release 1.0 is not yet
-recorded and no tag is set.
+Release 1.0 is commit 0d949b8, tagged `v1.0`, and its figures come from that
+commit. In a clean clone of it, `make signoff` rebuilt the design from
+synthesis to GDS and the views and gave `SIGNOFF PASS irec: 30 passed` with
+the project's own checks passing; the release run of the sign-off command
+that followed on the same build, `signoff run signoff/irec.toml --release`,
+gave `SIGNOFF PASS irec: 31 passed; not applicable: frozen, antenna, levels`
+(`runs/signoff_release.rst`). Its figures, written with `--record`, are in
+`runs/signoff.csv`. The commit differs from d059b7e, the closure design, only
+in documents, run records and a report script, and both gave the same
+figures.
 
 Closed in this release: the RTL comparison passes, the reference file holds
 only the 195 entries that a mode reads and no cell is left without a load,
 the window network has its own region in a floorplan drawn from the data
 flow, and the congestion target is measured over that region
 (`runs/floorplan_dataflow.rst`). The hand-off LEF and Liberty models are in
-`views/`, and the integration notes are in `doc/integration.rst`.
+`views/`, and the integration notes are in `doc/integration.rst`. The
+turnaround and congestion figures are in one section of the Block
+Specification (section 14), and four planted faults of the block's own
+hazards are each caught by the testbench (`tests/faults/`, sign-off's
+`faults` check).
 
 Open, with their reasons in the documents named:
 
@@ -64,8 +70,14 @@ Open, with their reasons in the documents named:
   Specification, section 15.2). The planted fault of one more sequencer cycle
   per job is caught by the `backpressure` run and not by the turnaround limit,
   because the largest turnaround stays 10 with it (section 15.3).
-- The testbench's runs take 30 to 41 s together, against sign-off's 40 s,
-  depending on the load of the machine.
+- The testbench's runs take 30 to 53 s together, depending on the load of
+  the machine. Above 40 s the sign-off command notes that its gate-level
+  simulation and mutant runs slow down; the release run, with 8 jobs, took
+  53 s and noted it.
+- Hold margins are thin at FF: +2.3 ps in `shift` and +4.8 ps in `func`.
+  The FF Liberty model reads port hold about 10 ps worse than flat timing,
+  so the layout keeps 12 ps of hold margin at the data inputs
+  (`doc/integration.rst`, section 6).
 - DRC is sampled on 110 of 546 windows, LVS traces connectivity only, and the
   SRAM has a typical view only, so its figures are estimates.
 - The AVS3 decoding process's intra prediction clause was not at hand, so
