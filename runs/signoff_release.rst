@@ -187,6 +187,17 @@ static drop are estimates. The RTL comparison and the equivalence check held
 ``scan_en`` at 0, and 1,118 of 65,749 compare points of the RTL comparison
 rest on 20,000 random cycles. There are no antenna rules in the kit.
 
+The commit that records this release, f3f2975, changes documents only. A
+clone of it ran the release run once more on the same build
+(``--out build/signoff/release_head``, 8 jobs, 09:43 to 11:10, 87 minutes),
+so that the README that names the release is signed off too. It gave the
+same verdict, every figure again within its recorded bound, and testbench
+runs of 43 s:
+
+::
+
+  SIGNOFF PASS irec: 31 passed; not applicable: frozen, antenna, levels
+
 6 Earlier runs
 ==============
 

@@ -48,7 +48,8 @@ gave `SIGNOFF PASS irec: 31 passed; not applicable: frozen, antenna, levels`
 (`runs/signoff_release.rst`). Its figures, written with `--record`, are in
 `runs/signoff.csv`. The commit differs from d059b7e, the closure design, only
 in documents, run records and a report script, and both gave the same
-figures.
+figures. The release run passed again on the same build at f3f2975, the
+commit that records the release (`SIGNOFF PASS irec: 31 passed`).
 
 Closed in this release: the RTL comparison passes, the reference file holds
 only the 195 entries that a mode reads and no cell is left without a load,
