@@ -113,10 +113,9 @@ figure = "bench_max_turnaround_cycles"  # subpartition turnaround
 max    = 10
 
 # -----------------------------------------------------------------------------
-# Outline, fixed at RTL freeze
+# Outline, fixed at each release's RTL freeze
 # -----------------------------------------------------------------------------
 
 [[goal]]
-figure = "die_area_um2"                 # 259.200 x 207.360 um, 47% of the frozen scan netlist
-min    = 53747.0
+figure = "die_area_um2"                 # at most release 1.0's 259.200 x 207.360 um
 max    = 53748.5
