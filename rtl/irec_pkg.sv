@@ -17,6 +17,7 @@ package irec_pkg;
   localparam int REF_SIZE      = REF_LOWER + 1 + REF_UPPER;
   localparam int PRED_LATENCY  = 6;
   localparam int SEGMENT_BITS  = $clog2(64 / LANES);
+  localparam int SEGMENT_LINES = (LANES == 8) ? 2 : 1;
   localparam int RLINE_DEPTH   = 16;
   localparam int OUTPUT_TILES  = 3;
 
