@@ -39,7 +39,7 @@ release 1.0, commit 0d949b8, with the run in `runs/` that gave each.
 
 ## Release 1.0
 
-Release 1.0 is commit 0d949b8, tagged `v1.0`, and its figures come from that
+Release 1.0 is commit 0d949b8, and its figures come from that
 commit. In a clean clone of it, `make signoff` rebuilt the design from
 synthesis to GDS and the views and gave `SIGNOFF PASS irec: 30 passed` with
 the project's own checks passing; the release run of the sign-off command
