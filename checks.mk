@@ -16,7 +16,8 @@ include tools/equivalence.mk
 include tools/simulate.mk
 
 .PHONY: ci signoff-function check-placed check-floorplan check-slvt check-views netlist \
-        fourstate fourstate-rtl fourstate-netlist scanshift check-cases check-bench-cases bench-probes
+        fourstate fourstate-rtl fourstate-netlist scanshift check-cases check-bench-cases bench-probes \
+        check-outline
 
 # -----------------------------------------------------------------------------
 # Continuous integration
@@ -81,6 +82,13 @@ check-placed: $(BUILD)/place_detail.done
 check-floorplan: $(BUILD)/place_detail.done
 	mkdir -p $(CHECKS)
 	python3 scripts/check_floorplan.py $(PLACED_DEF) --chains $(CHAIN_REPORT) | tee $(CHECKS)/check_floorplan.log
+
+# The fixed outline against the rule for the scan netlist. It is no CI step
+# yet, because release 1.0's outline was fixed on the netlist of 02568d9,
+# and the rule gives the release netlist an outline four sites narrower.
+check-outline: $(BUILD)/scan_swap.done
+	mkdir -p $(CHECKS)
+	$(call run_layout,scripts/outline.tcl) 2>&1 | tee $(CHECKS)/check_outline.log
 
 check-slvt: $(BUILD)/place_detail.done
 	mkdir -p $(CHECKS)
@@ -174,7 +182,7 @@ FLOORPLAN_CASES = good keepout_cell keepout_row keepout_blockage pin_side macro_
                   broken_chain chain_clock upper_layer utilization chains_swapped flow_layers
 OTHER_CASES     = slvt_good slvt_over placed_unmatched placed_unclocked placed_macro_overlap \
                   placed_open_supply placed_unloaded fourstate_no_reset scanshift_skip_flop \
-                  views_good views_keepout views_late
+                  views_good views_keepout views_late outline_one_site outline_two_rows
 
 check-cases: $(addprefix case-floorplan-,$(FLOORPLAN_CASES)) $(addprefix case-,$(OTHER_CASES))
 
@@ -221,6 +229,13 @@ case-placed_open_supply: $(BUILD)/place_detail.done
 	$(call expect_fail,placed_open_supply,FAIL  supply pins,CHECK_FAULT=$(CASES)/placed_open_supply.tcl $(PLACED_CHECK))
 case-placed_unloaded: $(BUILD)/place_detail.done
 	$(call expect_fail,placed_unloaded,unloaded flip-flop:,CHECK_FAULT=$(CASES)/placed_unloaded.tcl $(PLACED_CHECK))
+
+# Outline rule, on the scan netlist with its outline moved off the rule
+OUTLINE_CHECK = $(call run_layout,scripts/outline.tcl)
+case-outline_one_site: $(BUILD)/scan_swap.done
+	$(call expect_pass,outline_one_site,CHECK_FAULT=$(CASES)/outline_one_site.tcl $(OUTLINE_CHECK))
+case-outline_two_rows: $(BUILD)/scan_swap.done
+	$(call expect_fail,outline_two_rows,FAIL  outline height,CHECK_FAULT=$(CASES)/outline_two_rows.tcl $(OUTLINE_CHECK))
 
 # Hand-off views, small abstracts and timing models
 VIEWS_CASE = python3 scripts/read_views.py --def $(CASES)/floorplan_good.def --sdc $(FUNC_SDC) \

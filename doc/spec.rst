@@ -661,6 +661,12 @@ the area outside the keep-out it is 48.5%. The SRAMs take 26% of the outline.
 Until RTL freeze the outline follows each new netlist, and the run records
 give the outline of every run.
 
+The layout scripts compute this rule from the netlist that they read, with
+every plain flip-flop at the area of its scan twin and both sides rounded up
+to whole sites (0.054 um) and rows (0.270 um). The floorplan prints the
+rule's outline beside the fixed one, and ``make check-outline`` fails on the
+scan netlist when the two differ by more than one site or one row.
+
 12.2 Keep-out
 -------------
 

@@ -15,36 +15,20 @@ set dbu   [$block getDbUnitsPerMicron]
 # Outline
 # -----------------------------------------------------------------------------
 
-# The outline is sized from the scan netlist, so every plain flip-flop counts
-# at the area of its scan twin. SRAMs count in full.
-set cell_area  0.0
-set macro_area 0.0
-set flop_count 0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set twin   [scan_twin [$master getName]]
-    if {$twin ne ""} {
-        set master [[ord::get_db] findMaster $twin]
-        incr flop_count
-    }
-    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
-    } else {
-        set cell_area [expr {$cell_area + $area}]
-    }
-}
+# The outline is fixed at RTL freeze, at the size that the outline rule
+# (setup.tcl) gave for the frozen scan netlist. The rule's figure for the
+# netlist read here is printed beside it, and make check-outline fails when
+# the two differ by more than a site or a row.
+set die_width  259.200
+set die_height 207.360
 
-# The outline is fixed at RTL freeze. It is the one that 47% of the frozen
-# scan netlist gave at an aspect of 1.25, snapped to whole sites and rows.
-set die_width    259.200
-set die_height   207.360
-set site_width   0.054
-set row_height   0.270
-
-puts [format "floorplan: %d scan flops, cells %.1f um2, SRAMs %.1f um2" $flop_count $cell_area $macro_area]
+lassign [netlist_area] cell_area macro_area flop_count
+lassign [outline_rule [expr {$cell_area + $macro_area}]] rule_width rule_height
+puts [format "floorplan: %d flops at scan size, cells %.1f um2, SRAMs %.1f um2" $flop_count $cell_area $macro_area]
 puts [format "floorplan: outline %.3f x %.3f um, utilization %.1f%%" $die_width $die_height \
     [expr {100.0 * ($cell_area + $macro_area) / ($die_width * $die_height)}]]
+puts [format "floorplan: outline rule %.3f x %.3f um at %.0f%%" $rule_width $rule_height \
+    [expr {100.0 * $outline_utilization}]]
 
 initialize_floorplan \
     -die_area  [list 0 0 $die_width $die_height] \

@@ -195,3 +195,52 @@ proc connect_supplies {} {
     add_global_connection -net VSS -pin_pattern {^VSS$} -ground
     global_connect
 }
+
+# -----------------------------------------------------------------------------
+# Outline rule
+# -----------------------------------------------------------------------------
+
+set outline_utilization 0.47
+set outline_aspect      1.25
+set site_width          0.054
+set row_height          0.270
+
+# Standard cell and SRAM area of the design, in um2, with every plain
+# flip-flop at the area of its scan twin, so that the synthesized and the
+# scan netlist give the same figure. Taps and end caps are left out.
+proc netlist_area {} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set cell_area  0.0
+    set macro_area 0.0
+    set flop_count 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} continue
+        set twin [scan_twin [$master getName]]
+        if {$twin ne ""} {
+            set master [[ord::get_db] findMaster $twin]
+            incr flop_count
+        } elseif {[$master findMTerm SI] ne "NULL"} {
+            incr flop_count
+        }
+        set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $area}]
+        } else {
+            set cell_area [expr {$cell_area + $area}]
+        }
+    }
+    return [list $cell_area $macro_area $flop_count]
+}
+
+# Outline at which cells and SRAMs fill the utilization target, long side
+# west to east. Both sides are rounded up to whole sites and rows, so the
+# utilization stays at or just below the target.
+proc outline_rule {area} {
+    set width  [expr {sqrt($area / $::outline_utilization * $::outline_aspect)}]
+    set height [expr {$width / $::outline_aspect}]
+    set sites  [expr {int(ceil($width  / $::site_width - 1e-6))}]
+    set rows   [expr {int(ceil($height / $::row_height - 1e-6))}]
+    return [list [expr {$sites * $::site_width}] [expr {$rows * $::row_height}]]
+}

@@ -1,0 +1,12 @@
+# =============================================================================
+# outline_two_rows.tcl  Outline two rows taller than the rule
+# =============================================================================
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+lassign [netlist_area] cell_area macro_area
+lassign [outline_rule [expr {$cell_area + $macro_area}]] width height
+set height [expr {$height + 2 * $row_height}]
+puts [format "fault: outline set to %.3f x %.3f um" $width $height]
+
+$block setDieArea [odb::new_Rect 0 0 [expr {round($width * $dbu)}] [expr {round($height * $dbu)}]]
