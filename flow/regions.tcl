@@ -45,11 +45,14 @@ foreach blockage [$block getBlockages] {
 # -----------------------------------------------------------------------------
 
 # The centre below the line banks, from the residual banks to the keep-out
-# column, holds three columns west to east: the edge statistics, the
-# reference file and the window network. Both outer units read all 264
-# reference samples, so each gets them over the full height of the column
-# edge it shares with the file, and no sample crosses another unit. The
-# window's outputs leave east towards the lanes and reconstruction.
+# column, holds one column for each entry of the plan, west to east in its
+# order. The reference file stands between its two readers, the edge
+# statistics and the window network, so that each takes the samples over
+# the full height of the column edge that it shares with the file and no
+# sample crosses another unit. The window's outputs leave east towards the
+# lanes and reconstruction. An entry may be taken out of the plan, and its
+# unit is then placed freely: the edge statistics can go once they read only
+# a few reference samples.
 #
 # A strip along the south edge stays outside the regions for the buffers of
 # the register and scan pins there.
@@ -58,6 +61,9 @@ set centre_west [expr {$residual_east + $region_halo}]
 set centre_east $keepout_west
 set centre_low  $south_strip
 set centre_high [expr {$line_south - $region_halo}]
+if {$centre_east <= $centre_west || $centre_high <= $centre_low} {
+    error "regions: no centre left between the macros and the keep-out"
+}
 
 # Column widths follow each unit's cell area over a target density. The
 # window gets a lower one, because its selects fan every reference sample
@@ -102,6 +108,18 @@ foreach {name pattern density} $region_plan {
 set total_needed [tcl::mathop::+ {*}[dict values $needed]]
 set centre_width [expr {$centre_east - $centre_west}]
 
+# Where the centre holds more than the plan needs, the columns take their
+# own width against its east edge, so that the window stays beside the lanes
+# and the ground left over lies at the west, where units outside the plan
+# may use it. Where it holds less, they share the whole centre in proportion
+# to their need and all fill beyond their density by the same factor.
+set centre_height [expr {$centre_high - $centre_low}]
+set centre_area   [expr {$centre_width * $centre_height}]
+set overfill      [expr {max(1.0, $total_needed / $centre_area)}]
+puts [format "regions: centre (%.1f, %.1f) to (%.1f, %.1f) um, %.0f um2 for %.0f um2 at the plan's densities (%.0f%%)" \
+    $centre_west $centre_low $centre_east $centre_high $centre_area $total_needed \
+    [expr {100.0 * $total_needed / $centre_area}]]
+
 # -----------------------------------------------------------------------------
 # Regions
 # -----------------------------------------------------------------------------
@@ -110,9 +128,9 @@ set centre_width [expr {$centre_east - $centre_west}]
 # members afterwards, so that repair and legalization may place buffers
 # there, and keeps the boxes, which the congestion check and the floorplan
 # picture read by name.
-set x $centre_west
+set x [expr {$centre_east - $total_needed / $overfill / $centre_height}]
 foreach {name pattern density} $region_plan {
-    set width [expr {$centre_width * [dict get $needed $name] / $total_needed}]
+    set width [expr {[dict get $needed $name] / $overfill / $centre_height}]
     set box [list $x $centre_low [expr {$x + $width}] $centre_high]
     set region [odb::dbRegion_create $block $name]
     odb::dbBox_create $region {*}[lmap value $box { expr {round($value * $dbu)} }]
@@ -123,6 +141,6 @@ foreach {name pattern density} $region_plan {
     set insts [dict get $members $name]
     puts [format "regions: %-10s %6d cells %7.1f um2 in (%.1f, %.1f) to (%.1f, %.1f) um, %.0f%% full" \
         $name [llength $insts] [cell_area $insts] {*}$box \
-        [expr {100.0 * [cell_area $insts] / ($width * ($centre_high - $centre_low))}]]
+        [expr {100.0 * [cell_area $insts] / ($width * $centre_height)}]]
     set x [expr {$x + $width}]
 }
