@@ -81,8 +81,6 @@ foreach layer {M1 M2 M3 M4} {
 # Pins lie on the west edge in R0 and on the east edge in MY. A pair's backs
 # abut, so no rows are left between them. x steps by 0.432 um (sites and M5
 # tracks) and y by 2.16 um (rows and M4 tracks), so every pin is on a track.
-set macro_width  16.72
-set macro_height 84.0
 set macro_halo   2.0
 set x_grid       0.432
 set y_grid       2.16
@@ -101,6 +99,17 @@ proc find_macros {pattern} {
     return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
 }
 
+set residual_banks [find_macros *res_bank*]
+set line_banks     [find_macros *line_bank*]
+if {[llength $residual_banks] != 4 || [llength $line_banks] != 3} {
+    error "floorplan: expected 4 residual and 3 line banks, found [llength $residual_banks] and [llength $line_banks]"
+}
+
+# Every bank is the same SRAM, and its size comes from the abstract.
+set sram_master  [[lindex $residual_banks 0] getMaster]
+set macro_width  [expr {double([$sram_master getWidth])  / $dbu}]
+set macro_height [expr {double([$sram_master getHeight]) / $dbu}]
+
 # Place a row from x along y, alternating MY and R0: the first pin edge faces
 # east, the next faces it across the channel, and so on. Returns the east edge
 # of the last macro.
@@ -115,12 +124,6 @@ proc place_macro_row {macros x y channel} {
         incr index
     }
     return $east
-}
-
-set residual_banks [find_macros *res_bank*]
-set line_banks     [find_macros *line_bank*]
-if {[llength $residual_banks] != 4 || [llength $line_banks] != 3} {
-    error "floorplan: expected 4 residual and 3 line banks, found [llength $residual_banks] and [llength $line_banks]"
 }
 
 # Residual banks along the south edge from the west corner. A channel of
