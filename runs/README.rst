@@ -38,6 +38,8 @@ Run                     RTL         Stage        WNS (ps)    TNS (ns)   Hold    
 `synth_ref_file`_       2ef9ec0     synthesis    -288 (est)  --         --      --        --   23,558
 `signoff_release`_      d059b7e     sign-off     +19.2       0.0        +2.3    0         0    26,572
 `signoff_release`_      0d949b8     release      +19.2       0.0        +2.3    0         0    26,572
+`outline_trial`_        5fba896     global       +1.6        0.0        +4.4    54        --   26,720
+                                    route
 ======================  ==========  ===========  ==========  =========  ======  ========  ===  ===========
 
 .. _synth_first: synth_first.rst
@@ -53,3 +55,4 @@ Run                     RTL         Stage        WNS (ps)    TNS (ns)   Hold    
 .. _floorplan_dataflow: floorplan_dataflow.rst
 .. _synth_ref_file: synth_reference_file.rst
 .. _signoff_release: signoff_release.rst
+.. _outline_trial: outline_trial.rst
