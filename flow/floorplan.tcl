@@ -15,36 +15,22 @@ set dbu   [$block getDbUnitsPerMicron]
 # Outline
 # -----------------------------------------------------------------------------
 
-# The outline is sized from the scan netlist, so every plain flip-flop counts
-# at the area of its scan twin. SRAMs count in full.
-set cell_area  0.0
-set macro_area 0.0
-set flop_count 0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set twin   [scan_twin [$master getName]]
-    if {$twin ne ""} {
-        set master [[ord::get_db] findMaster $twin]
-        incr flop_count
-    }
-    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
-    } else {
-        set cell_area [expr {$cell_area + $area}]
-    }
-}
+# The outline is fixed at RTL freeze, at the size that the outline rule
+# (setup.tcl) gives for the frozen scan netlist. The rule's figure for the
+# netlist read here is printed beside it, and make check-outline fails when
+# the two differ by more than a site or a row. Until the freeze of release
+# 1.1 the outline is a trial size for the area-recovered netlist (release
+# 1.0 was fixed at 259.200 x 207.360 um).
+set die_width  243.000
+set die_height 194.400
 
-# The outline is fixed at RTL freeze. It is the one that 47% of the frozen
-# scan netlist gave at an aspect of 1.25, snapped to whole sites and rows.
-set die_width    259.200
-set die_height   207.360
-set site_width   0.054
-set row_height   0.270
-
-puts [format "floorplan: %d scan flops, cells %.1f um2, SRAMs %.1f um2" $flop_count $cell_area $macro_area]
+lassign [netlist_area] cell_area macro_area flop_count
+lassign [outline_rule [expr {$cell_area + $macro_area}]] rule_width rule_height
+puts [format "floorplan: %d flops at scan size, cells %.1f um2, SRAMs %.1f um2" $flop_count $cell_area $macro_area]
 puts [format "floorplan: outline %.3f x %.3f um, utilization %.1f%%" $die_width $die_height \
     [expr {100.0 * ($cell_area + $macro_area) / ($die_width * $die_height)}]]
+puts [format "floorplan: outline rule %.3f x %.3f um at %.0f%%" $rule_width $rule_height \
+    [expr {100.0 * $outline_utilization}]]
 
 initialize_floorplan \
     -die_area  [list 0 0 $die_width $die_height] \
@@ -95,8 +81,6 @@ foreach layer {M1 M2 M3 M4} {
 # Pins lie on the west edge in R0 and on the east edge in MY. A pair's backs
 # abut, so no rows are left between them. x steps by 0.432 um (sites and M5
 # tracks) and y by 2.16 um (rows and M4 tracks), so every pin is on a track.
-set macro_width  16.72
-set macro_height 84.0
 set macro_halo   2.0
 set x_grid       0.432
 set y_grid       2.16
@@ -115,6 +99,17 @@ proc find_macros {pattern} {
     return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
 }
 
+set residual_banks [find_macros *res_bank*]
+set line_banks     [find_macros *line_bank*]
+if {[llength $residual_banks] != 4 || [llength $line_banks] != 3} {
+    error "floorplan: expected 4 residual and 3 line banks, found [llength $residual_banks] and [llength $line_banks]"
+}
+
+# Every bank is the same SRAM, and its size comes from the abstract.
+set sram_master  [[lindex $residual_banks 0] getMaster]
+set macro_width  [expr {double([$sram_master getWidth])  / $dbu}]
+set macro_height [expr {double([$sram_master getHeight]) / $dbu}]
+
 # Place a row from x along y, alternating MY and R0: the first pin edge faces
 # east, the next faces it across the channel, and so on. Returns the east edge
 # of the last macro.
@@ -129,12 +124,6 @@ proc place_macro_row {macros x y channel} {
         incr index
     }
     return $east
-}
-
-set residual_banks [find_macros *res_bank*]
-set line_banks     [find_macros *line_bank*]
-if {[llength $residual_banks] != 4 || [llength $line_banks] != 3} {
-    error "floorplan: expected 4 residual and 3 line banks, found [llength $residual_banks] and [llength $line_banks]"
 }
 
 # Residual banks along the south edge from the west corner. A channel of
