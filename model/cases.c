@@ -160,7 +160,7 @@ static void finish_case(const char *root, const char *name, FILE *summary)
         fprintf(stderr, "irec_cases: cannot write %s\n", directory);
         exit(1);
     }
-    fprintf(summary, "%-12s %6zu %6u %7zu %7zu %4d   0x%x\n", name,
+    fprintf(summary, "%-16s %6zu %6u %7zu %7zu %4d   0x%x\n", name,
             builder.data.descriptor_count, irec_block_cus(block), builder.data.residual_count,
             builder.data.beat_count, builder.data.pictures, irec_block_errors(block));
     irec_block_free(block);
@@ -350,6 +350,7 @@ struct region_walk {
     int current;
     int done;             /* CUs of the current region spec placed */
     int serial;           /* CUs placed in the current spec, for the cycles */
+    int mode_step;        /* list entries from one CU to the next, if above 1 */
 };
 
 static struct region_walk walk;
@@ -358,6 +359,7 @@ static void region_cu(const struct region *spec, int x, int y)
 {
     struct irec_cu cu;
     int part, serial = walk.serial++;
+    int first_mode = serial * (walk.mode_step > 1 ? walk.mode_step : 1);
 
     make_cu(&cu, x, y, spec->width, spec->height);
     if (spec->splits) {
@@ -366,7 +368,7 @@ static void region_cu(const struct region *spec, int x, int y)
             cu.split = IREC_SPLIT_NONE;
     }
     for (part = 0; part < 4; part++)
-        cu.mode[part] = spec->modes[(serial + part) % spec->mode_count];
+        cu.mode[part] = spec->modes[(first_mode + part) % spec->mode_count];
     if (spec->ipf == 1)
         cu.ipf = 1;
     else if (spec->ipf == 2)
@@ -525,6 +527,24 @@ static const int quarter_vertical[] = {2};
 static const int quarter_horizontal[] = {1};
 
 #define LIST(array) array, (int)(sizeof array / sizeof array[0])
+
+/* Angular and smooth modes in turn, as a cycle in which every angular mode
+ * comes once before and once after each of DC, plane and bilinear */
+#define ANGULAR_MODES         (IREC_MODE_COUNT - 3)
+
+static int smooth_changes[6 * ANGULAR_MODES];
+
+static void fill_smooth_changes(void)
+{
+    int index;
+
+    for (index = 0; index < 3 * ANGULAR_MODES; index++) {
+        int angular = index % ANGULAR_MODES;
+
+        smooth_changes[2 * index] = 3 + angular;
+        smooth_changes[2 * index + 1] = (angular + index / ANGULAR_MODES) % 3;
+    }
+}
 
 /* =============================================================================
  * Cases
@@ -944,18 +964,57 @@ static void case_long_modes(void)
 /* Chains of 4x4 jobs, whose next job's reference fetch can end after R holds
  * the job's last segment: 16x4 CUs in four parts side by side, then 4x16 CUs
  * in four parts on top of each other, in every mode */
-static void case_turnaround(void)
+static void turnaround_chains(void)
 {
     static const struct region side_by_side = {64, 16, 4, 64, LIST(all_modes), 0, LIST(quarter_vertical)};
     static const struct region stacked = {64, 4, 16, 64, LIST(all_modes), 0, LIST(quarter_horizontal)};
 
-    begin_case(0x5a17a1ed000full);
     walk.serial = 0;
     add_picture(64, 64, 9);
     tile(&side_by_side, 0, 0, 64, 64);
     walk.serial = 0;
     add_picture(64, 64, 10);
     tile(&stacked, 0, 0, 64, 64);
+}
+
+static void case_turnaround(void)
+{
+    begin_case(0x5a17a1ed000full);
+    turnaround_chains();
+}
+
+/* One picture of three 64x64 squares of CUs whose parts are 4x4 jobs, one
+ * square for each split.  CUs in quarters step three entries of the mode
+ * list, so that 64 of them meet every adjacent pair of the list.  An
+ * asymmetric CU changes mode once, so it steps one entry, and 64 of them
+ * meet every angular mode once before and once after a smooth mode. */
+static void smooth_change_picture(int width, int height, const int splits[3], int picture)
+{
+    int split;
+
+    add_picture(64, 192, picture);
+    for (split = 0; split < 3; split++) {
+        struct region spec = {64, width, height, 64, LIST(smooth_changes), 0, &splits[split], 1};
+
+        walk.serial = 0;
+        walk.mode_step = irec_part_count(splits[split]) - 1;
+        tile(&spec, 0, 64 * split, 64, 64);
+    }
+    walk.mode_step = 0;
+}
+
+/* The job changes of the case turnaround, then every angular mode before
+ * and after each of DC, plane and bilinear in 4x4 jobs: 16x4 CUs in every
+ * vertical split, then 4x16 CUs in every horizontal split */
+static void case_turnaround_kinds(void)
+{
+    static const int vertical_splits_4x4[] = {IREC_SPLIT_hNx2N, IREC_SPLIT_nLx2N, IREC_SPLIT_nRx2N};
+    static const int horizontal_splits_4x4[] = {IREC_SPLIT_2NxhN, IREC_SPLIT_2NxnU, IREC_SPLIT_2NxnD};
+
+    begin_case(0x5a17a1ed000full);
+    turnaround_chains();
+    smooth_change_picture(16, 4, vertical_splits_4x4, 11);
+    smooth_change_picture(4, 16, horizontal_splits_4x4, 12);
 }
 
 /* Every mode at every shape with a side of 64, for long runs only */
@@ -1001,6 +1060,7 @@ static const struct case_entry cases[] = {
     {"availability", case_availability},
     {"long_modes", case_long_modes},
     {"turnaround", case_turnaround},
+    {"turnaround_kinds", case_turnaround_kinds},
 };
 
 int main(int argc, char **argv)
@@ -1023,8 +1083,9 @@ int main(int argc, char **argv)
     }
     for (mode = 0; mode < IREC_MODE_COUNT; mode++)
         all_modes[mode] = mode;
+    fill_smooth_changes();
 
-    printf("%-12s %6s %6s %7s %7s %4s   %s\n", "case", "desc", "cus", "res", "rec", "pic", "ERROR");
+    printf("%-16s %6s %6s %7s %7s %4s   %s\n", "case", "desc", "cus", "res", "rec", "pic", "ERROR");
     if (long_run) {
         case_modes64();
         finish_case(root, "modes64", stdout);
