@@ -209,9 +209,20 @@ module irec_turnaround_probe
   input  logic     [7:0]                 turnaround
 );
 
-  localparam int KINDS = 4;
+  // Changes between angular and smooth jobs, by smooth mode and by the
+  // angular job's direction
+  localparam int KINDS              = 15;
+  localparam int TO_SMOOTH          = 1;
+  localparam int FROM_SMOOTH        = 7;
+  localparam int CU_TO_CU           = 13;
+  localparam int PICTURE_TO_PICTURE = 14;
 
-  string  kind_name [KINDS] = '{"within_cu", "angular_to_smooth", "cu_to_cu", "picture_to_picture"};
+  string  kind_name [KINDS] = '{"within_cu",
+                                "rows_to_dc", "columns_to_dc", "rows_to_plane", "columns_to_plane",
+                                "rows_to_bilinear", "columns_to_bilinear",
+                                "dc_to_rows", "dc_to_columns", "plane_to_rows", "plane_to_columns",
+                                "bilinear_to_rows", "bilinear_to_columns",
+                                "cu_to_cu", "picture_to_picture"};
   int     kind_pairs [KINDS];
   int     kind_max   [KINDS];
   int     kind_min   [KINDS];
@@ -267,11 +278,13 @@ module irec_turnaround_probe
         cycles  = int'(cycle - last_cycle);
         counted = cycles - held;
         if (next.first_of_cu && job_picture_first)
-          kind = 3;
+          kind = PICTURE_TO_PICTURE;
         else if (next.first_of_cu)
-          kind = 2;
+          kind = CU_TO_CU;
         else if (last_job.mode >= 3 && next.mode <= 2)
-          kind = 1;
+          kind = TO_SMOOTH + 2 * int'(next.mode) + int'(last_job.by_columns);
+        else if (last_job.mode <= 2 && next.mode >= 3)
+          kind = FROM_SMOOTH + 2 * int'(last_job.mode) + int'(next.by_columns);
         else
           kind = 0;
         if (!next.first_of_cu)
@@ -303,7 +316,7 @@ module irec_turnaround_probe
   always @(irec_tb.reports_due) begin
     for (int kind = 0; kind < KINDS; kind++) begin
       if (kind_pairs[kind] > 0)
-        $display("TURNAROUND register %-18s pairs %5d min %3d max %3d held %3d worst %s", kind_name[kind],
+        $display("TURNAROUND register %-19s pairs %5d min %3d max %3d held %3d worst %s", kind_name[kind],
                  kind_pairs[kind], kind_min[kind], kind_max[kind], kind_held[kind], kind_worst[kind]);
     end
     $display("TURNAROUND register monitor mismatches %0d", mismatches);
