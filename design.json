@@ -55,7 +55,7 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +case=sustained +ctu_rows=1",
+      "+test=workload +case=sustained +ctu_rows=1 +turnaround_case=turnaround_kinds",
       "+test=modes +case=modes,long_modes",
       "+test=splits +case=splits,asymmetric",
       "+test=review +case=both_edges,corner,long_sides",

@@ -19,7 +19,7 @@ extra=${2:-}
 # Runs, at most twelve
 # -----------------------------------------------------------------------------
 
-runs="+test=workload +case=sustained +ctu_rows=1
+runs="+test=workload +case=sustained +ctu_rows=1 +turnaround_case=turnaround_kinds
 +test=modes +case=modes,long_modes
 +test=splits +case=splits,asymmetric
 +test=review +case=both_edges,corner,long_sides
