@@ -833,35 +833,60 @@ back its edges, and then fetches its references from the line buffer, so
 changes between CUs and pictures take longer and have no limit. They are
 given here so that the sustained rate can be derived.
 
-The table gives each kind of change in two ways. On R it is the count of the
-turnaround monitor (section 5.4), taken for every job change by a probe on
-register R in every run of ``tests/run_bench.sh``. At the port it is the gap
-from the last beat of one job to the first beat of the next, which the
-``workload`` run measures where both jobs are computed by rows and the
-second job's residuals were taken at least 64 cycles before. With 4 lanes
-the port gap is the count on R plus one (section 13). The figures are from
-the run of all twelve bench runs by ``tests/run_bench.sh`` on the RTL of
-the signed-off commit d059b7e (the RTL of release 1.0, commit 0d949b8),
-and equal those of the earlier RTL of commit 76d34c2.
+On R the turnaround is the count of the turnaround monitor (section 5.4),
+taken for every job change by a probe on register R in every run of
+``tests/run_bench.sh``. The probe sorts the changes within a CU by the modes
+on either side. A change between an angular job and a DC, plane or bilinear
+job is sorted by the smooth mode and by the direction of the angular job,
+and every other change within a CU is one kind. The figures are from the
+twelve runs on the RTL of release 1.0 (commit 0d949b8, to which only the
+package constant ``SEGMENT_LINES`` has been added, which no unit reads),
+with the case ``turnaround_kinds`` as the worst-case setting of the
+``workload`` run. The next table gives them. The worst pair is the first pair that reached the
+largest count, and all of them are pairs of 4x4 jobs.
 
-=============================  ====  ====  =====  =====  =========================
-Kind of change                 R,    R,    Port,  Port,  Worst pair on R
-                               min   max   min    max
-=============================  ====  ====  =====  =====  =========================
-Within a CU                    8     10    9      11     4x4 jobs: mode 13 to 13
-                                                         by columns (``workload``),
-                                                         mode 1 to 1 by rows
-                                                         (``splits``)
-Within a CU, angular to DC,    8     10    9      9      4x4 jobs: mode 32 by
-plane or bilinear                                        columns to mode 0
-CU to CU                       17    --    18     30     --
-Picture to picture             15    --    16     16     --
-=============================  ====  ====  =====  =====  =========================
+==============================  =======================  ====  ====  ==================
+Kind of change                  Probe's name             Min   Max   Worst pair on R
+==============================  =======================  ====  ====  ==================
+Within a CU, all other          ``within_cu``            8     10    mode 13 to 13, by
+                                                                     columns
+Angular by rows to DC           ``rows_to_dc``           8     10    mode 5 to 0
+Angular by columns to DC        ``columns_to_dc``        8     10    mode 32 to 0
+Angular by rows to plane        ``rows_to_plane``        8     10    mode 5 to 1
+Angular by columns to plane     ``columns_to_plane``     8     10    mode 14 to 1
+Angular by rows to bilinear     ``rows_to_bilinear``     8     10    mode 5 to 2
+Angular by columns to bilinear  ``columns_to_bilinear``  8     10    mode 14 to 2
+DC to angular by rows           ``dc_to_rows``           8     10    mode 0 to 7
+DC to angular by columns        ``dc_to_columns``        8     10    mode 0 to 13
+Plane to angular by rows        ``plane_to_rows``        8     10    mode 1 to 7
+Plane to angular by columns     ``plane_to_columns``     8     10    mode 1 to 13
+Bilinear to angular by rows     ``bilinear_to_rows``     8     10    mode 2 to 3
+Bilinear to angular by columns  ``bilinear_to_columns``  8     10    mode 2 to 13
+CU to CU                        ``cu_to_cu``             17    --    --
+Picture to picture              ``picture_to_picture``   15    --    --
+==============================  =======================  ====  ====  ==================
 
-Only the fewest cycles are given on R between CUs, because there the count
-also holds the wait for the next CU's residuals, descriptors and reference
-fetch, up to 461 cycles in the runs. The port figures between CUs are taken
-with the streams ahead.
+Only the fewest cycles are given between CUs, because there the count also
+holds the wait for the next CU's residuals, descriptors and reference fetch,
+up to 461 cycles in the runs.
+
+At the port the turnaround is the gap from the last beat of one job to the
+first beat of the next, which the ``workload`` run measures where both jobs
+are computed by rows and the second job's residuals were taken at least 64
+cycles before. With 4 lanes the port gap is the count on R plus one
+(section 13). The testbench sorts these gaps into four kinds, given in the
+next table. A change from DC, plane or bilinear to an angular job is counted
+there as within a CU.
+
+====================================  ====  ====
+Kind of change at the port            Min   Max
+====================================  ====  ====
+Within a CU                           9     11
+Within a CU, angular to DC, plane     9     11
+or bilinear
+CU to CU, streams ahead               18    30
+Picture to picture                    16    16
+====================================  ====  ====
 
 The largest turnaround within a CU, 10 cycles, comes from chains of 4x4
 jobs, which take four segments each. The next job's fetch of the side that
@@ -869,9 +894,13 @@ is not staged starts one cycle after the job before it starts. It mostly
 takes 6 to 9 cycles and ends before R holds that job's last segment, but
 some fetches take 11 cycles and end one cycle after it, so the next job
 starts two cycles after R rather than in the same cycle. The case
-``turnaround`` in the ``workload`` run holds 384 such job changes in every
-mode, and the run fails when its ``TURNAROUND.MAX`` is above 10 or below the
-largest count of the workload before it. It reads 10.
+``turnaround_kinds`` holds the 384 job changes of the case ``turnaround``
+(chains of 4x4 jobs in every mode) and 1,152 more in 4x4 jobs, of which 640
+are between an angular mode and DC, plane or bilinear, in both orders and
+in every split that gives 4x4 jobs. Every kind of change within a CU reaches
+10 in it. The ``workload`` run fails when the case's ``TURNAROUND.MAX`` is
+above 10 or below the largest count of the workload before it. It reads 10,
+as does ``turnaround`` alone.
 
 14.2 Congestion over the window network
 ---------------------------------------
@@ -919,17 +948,20 @@ design, which sign-off's bench may not do, so it is bound in only by
 The script prints one line for each mode and job size in
 ``build/tb/logs/index_table.txt``. The twelve runs together reach all 825
 groups of 33 modes and 25 job sizes, with the case ``long_modes`` in the
-``modes`` run. That case adds about 6 s to the runs, which took 30 to 41 s
-together, depending on the other load of the machine. The next table sums
-the groups by the sides that the modes read.
+``modes`` run. That case adds about 6 s to the runs, and the case
+``turnaround_kinds`` in the ``workload`` run about 3 s. With both, the runs
+took 41 to 44 s together, and 52 s in sign-off's own bench run, depending on
+the other load of the machine. Sign-off notes that more than 40 s slows its
+gate-level and mutant runs. The next table sums the groups by the sides that
+the modes read.
 
 =========================  ======  =====  ======  =======  ========  =============
 Modes                      Groups  Jobs   Lowest  Highest  Reach     Taps clamped
 =========================  ======  =====  ======  =======  ========  =============
-3 to 11, 25 to 32          425     2255   65      194      308       255,087 in
+3 to 11, 25 to 32          425     2707   65      194      308       258,955 in
                                                                      187 groups
-13 to 23                   275     1521   0       130      130       none
-0, 1, 2, 12 and 24         125     1518   2       130      130       none
+13 to 23                   275     1781   0       130      130       none
+0, 1, 2, 12 and 24         125     2342   2       130      130       none
 =========================  ======  =====  ======  =======  ========  =============
 
 The reach is the highest position before the clamp: mode 3 at 64x64 reaches
