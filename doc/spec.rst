@@ -1057,8 +1057,11 @@ counted from R that wait does not grow with the added cycle. Why it does
 not was not traced further. The
 ``backpressure`` run catches the fault, because a stall at a job boundary
 hides the added cycle and ``TURNAROUND.LAST`` reads 8 with the stall and 9
-without it. Two other faults of one added cycle were tried in a copy, a
-fetch seen one cycle late by the sequencer and a job's first segment issued
-one cycle after its start. Both left the largest count at 10 and every run
+without it. With ``turnaround_kinds`` as the ``workload`` run's worst-case
+setting the result is the same: in a copy with this fault, every kind of
+change within a CU reads 9 to 10 on R instead of 8 to 10, the largest count
+is 10, and only ``backpressure`` fails. Two other faults of one added cycle
+were tried in a copy, a fetch seen one cycle late by the sequencer and a
+job's first segment issued one cycle after its start. Both left the largest count at 10 and every run
 passing, so no fault of one added sequencer cycle was found that raises the
 turnaround to 11.
