@@ -11,6 +11,7 @@
     "rtl/irec_residual.sv",
     "rtl/irec_line_buffer.sv",
     "rtl/irec_left_column.sv",
+    "rtl/irec_edge_sums.sv",
     "rtl/irec_reference.sv",
     "rtl/irec_window.sv",
     "rtl/irec_edge_stats.sv",

@@ -393,6 +393,7 @@ module irec
   sample_t [7:0]         left_write_data;
 
   logic                  stage_valid;
+  logic                  stage_first;
   logic [5:0]            stage_index;
   logic [7:0]            stage_mask;
   sample_t [7:0]         stage_data;
@@ -401,6 +402,10 @@ module irec
   sample_t [1:0]         corner_data;
 
   sample_t [REF_SIZE-1:0] reference_file;
+  logic [15:0]           job_above_sum;
+  logic [21:0]           job_above_moment;
+  logic [15:0]           job_left_sum;
+  logic [21:0]           job_left_moment;
 
   irec_left_column u_left_column (
     .clk         (clk),
@@ -441,13 +446,18 @@ module irec
     .left_read_row      (left_read_row),
     .left_read_data     (left_read_data),
     .stage_valid        (stage_valid),
+    .stage_first        (stage_first),
     .stage_index        (stage_index),
     .stage_mask         (stage_mask),
     .stage_data         (stage_data),
     .corner_valid       (corner_valid),
     .corner_index       (corner_index),
     .corner_data        (corner_data),
-    .reference_file     (reference_file)
+    .reference_file     (reference_file),
+    .above_sum          (job_above_sum),
+    .above_moment       (job_above_moment),
+    .left_sum           (job_left_sum),
+    .left_moment        (job_left_moment)
   );
 
   // ===========================================================================
@@ -509,6 +519,10 @@ module irec
     .issue_valid     (issue_valid),
     .issue_segment   (issue_segment),
     .reference_file  (reference_file),
+    .above_sum       (job_above_sum),
+    .above_moment    (job_above_moment),
+    .left_sum        (job_left_sum),
+    .left_moment     (job_left_moment),
     .line_left       (line_left),
     .dc_value        (dc_value),
     .far_above       (far_above),
@@ -577,6 +591,7 @@ module irec
     .rec_ready          (sample_ready),
     .rec_data           (sample_data),
     .stage_valid        (stage_valid),
+    .stage_first        (stage_first),
     .stage_index        (stage_index),
     .stage_mask         (stage_mask),
     .stage_data         (stage_data),

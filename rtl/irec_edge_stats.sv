@@ -16,6 +16,12 @@ module irec_edge_stats
   // Reference file, read only while the segment is in the issue register
   input  sample_t  [REF_SIZE-1:0]        reference_file,
 
+  // Side sums and first moments of the job, read in P2
+  input  logic     [15:0]                above_sum,
+  input  logic     [21:0]                above_moment,
+  input  logic     [15:0]                left_sum,
+  input  logic     [21:0]                left_moment,
+
   // Left samples of the segment's lines from the window, end of P1
   input  sample_t  [1:0]                 line_left,
 
@@ -32,27 +38,7 @@ module irec_edge_stats
   output logic signed [1:0][19:0]        row_step
 );
 
-  // ---------------------------------------------------------------------------
-  // Sizes
-  // ---------------------------------------------------------------------------
-
-  // Each side is summed in blocks of edge positions 1-4, 5-8, then eight at a
-  // time up to 64, so that every job size ends on a block boundary.
-  localparam int BLOCKS    = 9;
   localparam int LANE_BITS = $clog2(LANES);
-
-  function automatic int block_first(input int block);
-    return block < 2 ? 1 + 4 * block : 8 * block - 7;
-  endfunction
-
-  function automatic int block_size(input int block);
-    return block < 2 ? 4 : 8;
-  endfunction
-
-  // Blocks that a side of 2^log2_size samples covers
-  function automatic int block_count(input logic [2:0] log2_size);
-    return log2_size == 3'd2 ? 1 : (1 << (log2_size - 3'd3)) + 1;
-  endfunction
 
   // DC, plane and bilinear jobs are computed by rows, so edge position j of
   // the above row is ref[CORNER + j] and of the left column ref[CORNER - j].
@@ -65,44 +51,14 @@ module irec_edge_stats
   endfunction
 
   // =============================================================================
-  // P1: block sums and moments
+  // P1: corner and far samples
   // =============================================================================
 
-  // Block b holds S = sum of e(j) and R = sum of (j - first + 1) e(j)
   job_t       issue_job;
   logic       stats_load;
 
   assign issue_job  = issue_segment.job;
   assign stats_load = issue_valid && issue_job.mode <= 7'd2;
-
-  logic [BLOCKS-1:0][12:0] above_sum;
-  logic [BLOCKS-1:0][15:0] above_moment;
-  logic [BLOCKS-1:0][12:0] left_sum;
-  logic [BLOCKS-1:0][15:0] left_moment;
-
-  // Blocks past the job's side are cleared here, so that P2 adds them all.
-  always_comb begin
-    for (int block = 0; block < BLOCKS; block++) begin
-      logic above_used;
-      logic left_used;
-      above_used          = block < block_count(issue_job.log2_width);
-      left_used           = block < block_count(issue_job.log2_height);
-      above_sum[block]    = '0;
-      above_moment[block] = '0;
-      left_sum[block]     = '0;
-      left_moment[block]  = '0;
-      for (int term = 0; term < block_size(block); term++) begin
-        sample_t above;
-        sample_t left;
-        above               = above_used ? above_edge(reference_file, block_first(block) + term) : '0;
-        left                = left_used ? left_edge(reference_file, block_first(block) + term) : '0;
-        above_sum[block]    = above_sum[block] + 13'(above);
-        above_moment[block] = above_moment[block] + 16'(term + 1) * 16'(above);
-        left_sum[block]     = left_sum[block] + 13'(left);
-        left_moment[block]  = left_moment[block] + 16'(term + 1) * 16'(left);
-      end
-    end
-  end
 
   // Far samples: A = above[W-1] = e(W) and B = left[H-1] = e(-H)
   sample_t far_above_next;
@@ -124,10 +80,6 @@ module irec_edge_stats
   // P1 registers
   logic                    p1_load;
   segment_t                p1_segment;
-  logic [BLOCKS-1:0][12:0] p1_above_sum;
-  logic [BLOCKS-1:0][15:0] p1_above_moment;
-  logic [BLOCKS-1:0][12:0] p1_left_sum;
-  logic [BLOCKS-1:0][15:0] p1_left_moment;
   sample_t                 p1_corner;
   sample_t                 p1_far_above;
   sample_t                 p1_far_left;
@@ -150,14 +102,10 @@ module irec_edge_stats
   end
 
   always_ff @(posedge p1_clk) begin
-    p1_segment      <= issue_segment;
-    p1_above_sum    <= above_sum;
-    p1_above_moment <= above_moment;
-    p1_left_sum     <= left_sum;
-    p1_left_moment  <= left_moment;
-    p1_corner       <= reference_file[REF_CORNER];
-    p1_far_above    <= far_above_next;
-    p1_far_left     <= far_left_next;
+    p1_segment   <= issue_segment;
+    p1_corner    <= reference_file[REF_CORNER];
+    p1_far_above <= far_above_next;
+    p1_far_left  <= far_left_next;
   end
 
   // =============================================================================
@@ -172,50 +120,23 @@ module irec_edge_stats
   assign p1_log2_width  = p1_job.log2_width;
   assign p1_log2_height = p1_job.log2_height;
 
-  // M0 = sum of e(0..size), corner included, and M1 = sum of j e(j), kept
-  // as two halves (positions 1 to 32 and 33 to 64) that P3 adds.
-  localparam int NEAR_BLOCKS = 5;
+  // M0 = sum of e(0..size), corner included
+  logic [16:0] above_total;
+  logic [16:0] left_total;
 
-  logic [16:0]      above_total;
-  logic [1:0][22:0] above_first_moment;
-  logic [16:0]      left_total;
-  logic [1:0][22:0] left_first_moment;
-
-  always_comb begin
-    above_total        = 17'(p1_corner);
-    above_first_moment = '0;
-    left_total         = 17'(p1_corner);
-    left_first_moment  = '0;
-    for (int block = 0; block < BLOCKS; block++) begin
-      int half;
-      half                     = block < NEAR_BLOCKS ? 0 : 1;
-      above_total              = above_total + 17'(p1_above_sum[block]);
-      above_first_moment[half] = above_first_moment[half] + 23'(p1_above_moment[block])
-                               + 23'(block_first(block) - 1) * 23'(p1_above_sum[block]);
-      left_total               = left_total + 17'(p1_left_sum[block]);
-      left_first_moment[half]  = left_first_moment[half] + 23'(p1_left_moment[block])
-                               + 23'(block_first(block) - 1) * 23'(p1_left_sum[block]);
-    end
-  end
+  assign above_total = 17'(p1_corner) + 17'(above_sum);
+  assign left_total  = 17'(p1_corner) + 17'(left_sum);
 
   // DC sum of the available sides with its rounding term
   logic [17:0] dc_sum;
 
   always_comb begin
     dc_sum = '0;
-    for (int block = 0; block < BLOCKS; block++) begin
-      if (p1_job.above_available) begin
-        dc_sum = dc_sum + 18'(p1_above_sum[block]);
-      end
-      if (p1_job.left_available) begin
-        dc_sum = dc_sum + 18'(p1_left_sum[block]);
-      end
-    end
     if (p1_job.above_available) begin
-      dc_sum = dc_sum + (18'd1 << (p1_log2_width - 3'd1));
+      dc_sum = dc_sum + 18'(above_sum) + (18'd1 << (p1_log2_width - 3'd1));
     end
     if (p1_job.left_available) begin
-      dc_sum = dc_sum + (18'd1 << (p1_log2_height - 3'd1));
+      dc_sum = dc_sum + 18'(left_sum) + (18'd1 << (p1_log2_height - 3'd1));
     end
   end
 
@@ -287,20 +208,20 @@ module irec_edge_stats
   end
 
   // P2 registers
-  segment_t                p2_segment;
-  logic [16:0]             p2_above_total;
-  logic [1:0][22:0]        p2_above_first_moment;
-  logic [16:0]             p2_left_total;
-  logic [1:0][22:0]        p2_left_first_moment;
-  logic [17:0]             p2_dc_sum;
-  logic [9:0]              p2_reciprocal;
-  sample_t                 p2_far_above;
-  sample_t                 p2_far_left;
-  logic [10:0]             p2_bilinear_corner;
+  segment_t                      p2_segment;
+  logic [16:0]                   p2_above_total;
+  logic [21:0]                   p2_above_first_moment;
+  logic [16:0]                   p2_left_total;
+  logic [21:0]                   p2_left_first_moment;
+  logic [17:0]                   p2_dc_sum;
+  logic [9:0]                    p2_reciprocal;
+  sample_t                       p2_far_above;
+  sample_t                       p2_far_left;
+  logic [10:0]                   p2_bilinear_corner;
   sample_t     [1:0]       p2_line_left;
   logic signed [1:0][10:0] p2_gap;
   logic [1:0][16:0]        p2_far_left_rows;
-  logic                    p2_load;
+  logic                          p2_load;
 
   logic p2_clk;
 
@@ -322,9 +243,9 @@ module irec_edge_stats
   always_ff @(posedge p2_clk) begin
     p2_segment            <= p1_segment;
     p2_above_total        <= above_total;
-    p2_above_first_moment <= above_first_moment;
+    p2_above_first_moment <= above_moment;
     p2_left_total         <= left_total;
-    p2_left_first_moment  <= left_first_moment;
+    p2_left_first_moment  <= left_moment;
     p2_dc_sum             <= dc_sum;
     p2_reciprocal         <= reciprocal;
     p2_far_above          <= p1_far_above;
@@ -367,21 +288,19 @@ module irec_edge_stats
 
   // Plane: slope = (32 mult (M1 - (size/2) M0) + 2^(shift-1)) >> shift, with
   // both products taken from constants so that one adder serves each size
-  function automatic logic signed [15:0] plane_slope(input logic [1:0][22:0] first_moment,
+  function automatic logic signed [15:0] plane_slope(input logic [21:0] first_moment,
                                                      input logic [16:0] total,
                                                      input logic [2:0] log2_size);
-    logic signed [35:0] near;
-    logic signed [35:0] far;
+    logic signed [35:0] moment;
     logic signed [35:0] mass;
-    near = 36'(first_moment[0]);
-    far  = 36'(first_moment[1]);
-    mass = 36'(total);
+    moment = 36'(first_moment);
+    mass   = 36'(total);
     case (log2_size)
-      3'd2:    return 16'((near * 36'sd416 + far * 36'sd416 - mass * 36'sd832   + 36'sd64)     >>> 7);
-      3'd3:    return 16'((near * 36'sd544 + far * 36'sd544 - mass * 36'sd2176  + 36'sd512)    >>> 10);
-      3'd4:    return 16'((near * 36'sd160 + far * 36'sd160 - mass * 36'sd1280  + 36'sd1024)   >>> 11);
-      3'd5:    return 16'((near * 36'sd352 + far * 36'sd352 - mass * 36'sd5632  + 36'sd16384)  >>> 15);
-      default: return 16'((near * 36'sd736 + far * 36'sd736 - mass * 36'sd23552 + 36'sd262144) >>> 19);
+      3'd2:    return 16'((moment * 36'sd416 - mass * 36'sd832   + 36'sd64)     >>> 7);
+      3'd3:    return 16'((moment * 36'sd544 - mass * 36'sd2176  + 36'sd512)    >>> 10);
+      3'd4:    return 16'((moment * 36'sd160 - mass * 36'sd1280  + 36'sd1024)   >>> 11);
+      3'd5:    return 16'((moment * 36'sd352 - mass * 36'sd5632  + 36'sd16384)  >>> 15);
+      default: return 16'((moment * 36'sd736 - mass * 36'sd23552 + 36'sd262144) >>> 19);
     endcase
   endfunction
 
@@ -412,10 +331,10 @@ module irec_edge_stats
   // Segment index, whose first column x0 is index times LANES, times each
   // line's row, for the x0 terms, and the plane's distances from the job's
   // center
-  logic [SEGMENT_BITS-1:0]         first_block_next;
-  logic [1:0][SEGMENT_BITS+5:0]    block_row_next;
-  logic signed [6:0]               first_column_next;
-  logic signed [1:0][6:0]          centered_row_next;
+  logic [SEGMENT_BITS-1:0]            first_block_next;
+  logic [1:0][SEGMENT_BITS+5:0] block_row_next;
+  logic signed [6:0]                  first_column_next;
+  logic signed [1:0][6:0]       centered_row_next;
 
   assign first_block_next  = p2_log2_width == 3'd2 ? '0 : p2_segment.segment;
   assign first_column_next = (7'(first_block_next) << LANE_BITS) - 7'((7'd1 << (p2_log2_width - 3'd1)) - 7'd1);
@@ -433,15 +352,15 @@ module irec_edge_stats
   assign plane_origin_next = 17'((18'(p2_far_above) + 18'(p2_far_left)) << 4) + 17'sd16;
 
   // P3 registers
-  segment_t                p3_segment;
-  logic signed [1:0][17:0] p3_gap;
-  logic signed [1:0][27:0] p3_constant;
-  logic signed [16:0]      p3_plane_origin;
-  logic [SEGMENT_BITS-1:0]      p3_first_block;
+  segment_t                           p3_segment;
+  logic signed [1:0][17:0]      p3_gap;
+  logic signed [1:0][27:0]      p3_constant;
+  logic signed [16:0]                 p3_plane_origin;
+  logic [SEGMENT_BITS-1:0]            p3_first_block;
   logic [1:0][SEGMENT_BITS+5:0] p3_block_row;
-  logic signed [6:0]       p3_first_column;
-  logic signed [1:0][6:0]  p3_centered_row;
-  logic                    p3_load;
+  logic signed [6:0]                  p3_first_column;
+  logic signed [1:0][6:0]       p3_centered_row;
+  logic                               p3_load;
 
   logic p3_clk;
 

@@ -37,6 +37,7 @@ module irec_reconstruct
 
   // Edge write-back to the reference builder
   output logic                           stage_valid,
+  output logic                           stage_first,
   output logic     [5:0]                 stage_index,
   output logic     [7:0]                 stage_mask,
   output sample_t  [7:0]                 stage_data,
@@ -257,6 +258,7 @@ module irec_reconstruct
 
     line_ends   = (job_stage_right && !job.by_columns) || (job_stage_bottom && job.by_columns);
     stage_valid = 1'b0;
+    stage_first = 1'b0;
     stage_index = '0;
     stage_mask  = '0;
     stage_data  = '0;
@@ -266,6 +268,7 @@ module irec_reconstruct
 
     if (r_valid && line_ends && line_end) begin
       stage_valid = 1'b1;
+      stage_first = (line == 6'd0);
       stage_index = {line[5:2], 2'b00};
       if (paired) begin
         stage_mask                        = 8'b11 << line[1:0];
@@ -277,6 +280,7 @@ module irec_reconstruct
       end
     end else if (r_valid && (job_stage_right || job_stage_bottom) && !line_ends && last_line) begin
       stage_valid = 1'b1;
+      stage_first = (segment == '0);
       if (paired) begin
         stage_index = '0;
         stage_mask  = 8'h0F;

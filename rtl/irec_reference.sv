@@ -39,6 +39,7 @@ module irec_reference
 
   // Edge write-back from reconstruction
   input  logic                           stage_valid,
+  input  logic                           stage_first,
   input  logic     [5:0]                 stage_index,
   input  logic     [7:0]                 stage_mask,
   input  sample_t  [7:0]                 stage_data,
@@ -47,7 +48,13 @@ module irec_reference
   input  sample_t  [1:0]                 corner_data,
 
   // Reference file, stable for the job
-  output sample_t  [REF_SIZE-1:0]        reference_file
+  output sample_t  [REF_SIZE-1:0]        reference_file,
+
+  // Sums and first moments of the job's sides
+  output logic     [15:0]                above_sum,
+  output logic     [21:0]                above_moment,
+  output logic     [15:0]                left_sum,
+  output logic     [21:0]                left_moment
 );
 
   localparam sample_t DEFAULT_SAMPLE = 10'd512;
@@ -562,6 +569,43 @@ module irec_reference
 
     assign reference_file[e] = stored;
   end
+
+  // ---------------------------------------------------------------------------
+  // Side sums of the job
+  // ---------------------------------------------------------------------------
+
+  irec_edge_sums u_edge_sums (
+    .clk               (clk),
+    .reset_n           (reset_n),
+    .scan_en           (scan_en),
+    .fetch_start       (state == IDLE && fetch_valid),
+    .fetch_log2_width  (fetch_log2_width),
+    .fetch_log2_height (fetch_log2_height),
+    .fetch_setup       (state == SETUP),
+    .fetch_pad         (state == PAD),
+    .fetch_staged      (request_staged),
+    .fetch_left_staged (request_left_staged),
+    .above_count       (above_count),
+    .left_count        (left_count),
+    .above_last        (above_last),
+    .left_last         (left_last),
+    .above_chunk_valid (above_chunk_valid),
+    .above_chunk_index (above_chunk_index),
+    .above_chunk       (above_chunk),
+    .left_chunk_valid  (left_chunk_valid),
+    .left_chunk_index  (left_chunk_index),
+    .left_chunk        (left_chunk),
+    .stage_valid       (stage_valid),
+    .stage_first       (stage_first),
+    .stage_index       (stage_index),
+    .stage_mask        (stage_mask),
+    .stage_data        (stage_data),
+    .reference_load    (reference_load),
+    .above_sum         (above_sum),
+    .above_moment      (above_moment),
+    .left_sum          (left_sum),
+    .left_moment       (left_moment)
+  );
 
   // ---------------------------------------------------------------------------
   // Corner store

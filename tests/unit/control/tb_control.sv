@@ -80,6 +80,7 @@ module tb_control;
   logic [6:0]          left_read_row;
   sample_t [15:0]      left_read_data;
   logic                stage_valid;
+  logic                stage_first;
   logic [5:0]          stage_index;
   logic [7:0]          stage_mask;
   sample_t [7:0]       stage_data;
@@ -87,6 +88,10 @@ module tb_control;
   logic [1:0][6:0]     corner_index;
   sample_t [1:0]       corner_data;
   sample_t [REF_SIZE-1:0] reference_file;
+  logic [15:0]         above_sum;
+  logic [21:0]         above_moment;
+  logic [15:0]         left_sum;
+  logic [21:0]         left_moment;
   logic                prediction_valid;
   segment_t            prediction_segment;
   sample_t [LANES-1:0] prediction;
@@ -179,13 +184,18 @@ module tb_control;
     .left_read_row      (left_read_row),
     .left_read_data     (left_read_data),
     .stage_valid        (stage_valid),
+    .stage_first        (stage_first),
     .stage_index        (stage_index),
     .stage_mask         (stage_mask),
     .stage_data         (stage_data),
     .corner_valid       (corner_valid),
     .corner_index       (corner_index),
     .corner_data        (corner_data),
-    .reference_file     (reference_file)
+    .reference_file     (reference_file),
+    .above_sum          (above_sum),
+    .above_moment       (above_moment),
+    .left_sum           (left_sum),
+    .left_moment        (left_moment)
   );
 
   irec_left_column u_left_column (
@@ -221,6 +231,7 @@ module tb_control;
     .rec_ready          (rec_ready),
     .rec_data           (rec_data),
     .stage_valid        (stage_valid),
+    .stage_first        (stage_first),
     .stage_index        (stage_index),
     .stage_mask         (stage_mask),
     .stage_data         (stage_data),
@@ -909,6 +920,52 @@ module tb_control;
   end
 
   // ===========================================================================
+  // Side sums in P2 of every segment computed by rows
+  // ===========================================================================
+
+  // The sums must equal those of the file that the segment read at issue,
+  // over positions 1 to W above and 1 to H left.
+  logic        sums_pending = 1'b0;
+  int          sums_checked = 0;
+  segment_t    sums_segment;
+  logic [15:0] expected_above_sum;
+  logic [21:0] expected_above_moment;
+  logic [15:0] expected_left_sum;
+  logic [21:0] expected_left_moment;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      sums_pending = 1'b0;
+    end else begin
+      if (sums_pending && {above_sum, above_moment, left_sum, left_moment}
+                          !== {expected_above_sum, expected_above_moment, expected_left_sum, expected_left_moment}) begin
+        $display("ERROR: side sums in cycle %0d for %0dx%0d mode %0d line %0d are %0d %0d %0d %0d, expected %0d %0d %0d %0d",
+                 cycle, 1 << sums_segment.job.log2_width, 1 << sums_segment.job.log2_height, sums_segment.job.mode,
+                 sums_segment.line, above_sum, above_moment, left_sum, left_moment, expected_above_sum,
+                 expected_above_moment, expected_left_sum, expected_left_moment);
+        errors++;
+      end
+      if (sums_pending) sums_checked++;
+      sums_pending = issue_valid && !issue_segment.job.by_columns;
+      if (sums_pending) begin
+        sums_segment          = issue_segment;
+        expected_above_sum    = '0;
+        expected_above_moment = '0;
+        expected_left_sum     = '0;
+        expected_left_moment  = '0;
+        for (int j = 1; j <= (1 << issue_segment.job.log2_width); j++) begin
+          expected_above_sum    = expected_above_sum + 16'(reference_file[REF_CORNER + j]);
+          expected_above_moment = expected_above_moment + 22'(j) * 22'(reference_file[REF_CORNER + j]);
+        end
+        for (int j = 1; j <= (1 << issue_segment.job.log2_height); j++) begin
+          expected_left_sum    = expected_left_sum + 16'(reference_file[REF_CORNER - j]);
+          expected_left_moment = expected_left_moment + 22'(j) * 22'(reference_file[REF_CORNER - j]);
+        end
+      end
+    end
+  end
+
+  // ===========================================================================
   // Output checks
   // ===========================================================================
 
@@ -1072,6 +1129,10 @@ module tb_control;
              held_cycles);
     if (held_cycles == 0) begin
       $display("ERROR: the reference file hold check saw no job");
+      errors++;
+    end
+    if (sums_checked == 0) begin
+      $display("ERROR: the side sums check saw no segment");
       errors++;
     end
     if (abandon_cu < 0 && (illegal_seen != illegal_sent || reserved_seen != reserved_sent)) begin

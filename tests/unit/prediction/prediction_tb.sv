@@ -37,6 +37,39 @@ module prediction_tb
   logic signed [12:0]             bilinear_weight;
   logic signed [1:0][27:0]        row_base;
   logic signed [1:0][19:0]        row_step;
+  logic     [15:0]                above_sum;
+  logic     [21:0]                above_moment;
+  logic     [15:0]                left_sum;
+  logic     [21:0]                left_moment;
+
+  // Side sums of the issued segment's job, ready for its P2 as the reference
+  // builder has them
+  always_ff @(posedge clk) begin
+    if (issue_valid) begin
+      logic [15:0] sum_above;
+      logic [21:0] moment_above;
+      logic [15:0] sum_left;
+      logic [21:0] moment_left;
+      sum_above    = '0;
+      moment_above = '0;
+      sum_left     = '0;
+      moment_left  = '0;
+      for (int j = 1; j <= 64; j++) begin
+        if (j <= (1 << issue_segment.job.log2_width)) begin
+          sum_above    = sum_above + 16'(reference_file[REF_CORNER + j]);
+          moment_above = moment_above + 22'(j) * 22'(reference_file[REF_CORNER + j]);
+        end
+        if (j <= (1 << issue_segment.job.log2_height)) begin
+          sum_left    = sum_left + 16'(reference_file[REF_CORNER - j]);
+          moment_left = moment_left + 22'(j) * 22'(reference_file[REF_CORNER - j]);
+        end
+      end
+      above_sum    <= sum_above;
+      above_moment <= moment_above;
+      left_sum     <= sum_left;
+      left_moment  <= moment_left;
+    end
+  end
 
   irec_window #(
     .SPAN_SIZE (SPAN_SIZE)
@@ -70,6 +103,10 @@ module prediction_tb
     .issue_valid     (issue_valid),
     .issue_segment   (issue_segment),
     .reference_file  (reference_file),
+    .above_sum       (above_sum),
+    .above_moment    (above_moment),
+    .left_sum        (left_sum),
+    .left_moment     (left_moment),
     .line_left       (line_left),
     .dc_value        (dc_value),
     .far_above       (far_above),
