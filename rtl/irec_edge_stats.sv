@@ -39,6 +39,7 @@ module irec_edge_stats
 );
 
   localparam int LANE_BITS = $clog2(LANES);
+  localparam int LINES     = SEGMENT_LINES;
 
   // DC, plane and bilinear jobs are computed by rows, so edge position j of
   // the above row is ref[CORNER + j] and of the left column ref[CORNER - j].
@@ -197,11 +198,11 @@ module irec_edge_stats
   end
 
   // Bilinear line terms: A - left[y] and (y + 1) B
-  logic signed [1:0][10:0] gap_next;
-  logic [1:0][16:0]        far_left_rows_next;
+  logic signed [LINES-1:0][10:0] gap_next;
+  logic [LINES-1:0][16:0]        far_left_rows_next;
 
   always_comb begin
-    for (int line = 0; line < 2; line++) begin
+    for (int line = 0; line < LINES; line++) begin
       gap_next[line]           = 11'(p1_far_above) - 11'(line_left[line]);
       far_left_rows_next[line] = (17'(p1_segment.line) + 17'(line) + 17'd1) * 17'(p1_far_left);
     end
@@ -218,9 +219,9 @@ module irec_edge_stats
   sample_t                       p2_far_above;
   sample_t                       p2_far_left;
   logic [10:0]                   p2_bilinear_corner;
-  sample_t     [1:0]       p2_line_left;
-  logic signed [1:0][10:0] p2_gap;
-  logic [1:0][16:0]        p2_far_left_rows;
+  sample_t     [LINES-1:0]       p2_line_left;
+  logic signed [LINES-1:0][10:0] p2_gap;
+  logic [LINES-1:0][16:0]        p2_far_left_rows;
   logic                          p2_load;
 
   logic p2_clk;
@@ -251,7 +252,7 @@ module irec_edge_stats
     p2_far_above          <= p1_far_above;
     p2_far_left           <= p1_far_left;
     p2_bilinear_corner    <= corner_next;
-    p2_line_left          <= line_left;
+    p2_line_left          <= line_left[LINES-1:0];
     p2_gap                <= gap_next;
     p2_far_left_rows      <= far_left_rows_next;
   end
@@ -315,11 +316,11 @@ module irec_edge_stats
   // Bilinear terms of each line y that need no twist:
   // (A - left[y]) << lh and the constant part left[y] << (lw + lh)
   // + (A - left[y]) << lh + (y + 1) B << lw + 2^(lw + lh)
-  logic signed [1:0][17:0] shifted_gap_next;
-  logic signed [1:0][27:0] constant_next;
+  logic signed [LINES-1:0][17:0] shifted_gap_next;
+  logic signed [LINES-1:0][27:0] constant_next;
 
   always_comb begin
-    for (int line = 0; line < 2; line++) begin
+    for (int line = 0; line < LINES; line++) begin
       shifted_gap_next[line] = 18'(signed'(p2_gap[line])) <<< p2_log2_height;
       constant_next[line]    = (28'(p2_line_left[line]) << (4'(p2_log2_width) + 4'(p2_log2_height)))
                              + 28'(signed'(shifted_gap_next[line]))
@@ -332,15 +333,15 @@ module irec_edge_stats
   // line's row, for the x0 terms, and the plane's distances from the job's
   // center
   logic [SEGMENT_BITS-1:0]            first_block_next;
-  logic [1:0][SEGMENT_BITS+5:0] block_row_next;
+  logic [LINES-1:0][SEGMENT_BITS+5:0] block_row_next;
   logic signed [6:0]                  first_column_next;
-  logic signed [1:0][6:0]       centered_row_next;
+  logic signed [LINES-1:0][6:0]       centered_row_next;
 
   assign first_block_next  = p2_log2_width == 3'd2 ? '0 : p2_segment.segment;
   assign first_column_next = (7'(first_block_next) << LANE_BITS) - 7'((7'd1 << (p2_log2_width - 3'd1)) - 7'd1);
 
   always_comb begin
-    for (int line = 0; line < 2; line++) begin
+    for (int line = 0; line < LINES; line++) begin
       block_row_next[line]    = (SEGMENT_BITS + 6)'(first_block_next) * (SEGMENT_BITS + 6)'(p2_segment.line + 6'(line));
       centered_row_next[line] = 7'(p2_segment.line + 6'(line)) - 7'((7'd1 << (p2_log2_height - 3'd1)) - 7'd1);
     end
@@ -353,13 +354,13 @@ module irec_edge_stats
 
   // P3 registers
   segment_t                           p3_segment;
-  logic signed [1:0][17:0]      p3_gap;
-  logic signed [1:0][27:0]      p3_constant;
+  logic signed [LINES-1:0][17:0]      p3_gap;
+  logic signed [LINES-1:0][27:0]      p3_constant;
   logic signed [16:0]                 p3_plane_origin;
   logic [SEGMENT_BITS-1:0]            p3_first_block;
-  logic [1:0][SEGMENT_BITS+5:0] p3_block_row;
+  logic [LINES-1:0][SEGMENT_BITS+5:0] p3_block_row;
   logic signed [6:0]                  p3_first_column;
-  logic signed [1:0][6:0]       p3_centered_row;
+  logic signed [LINES-1:0][6:0]       p3_centered_row;
   logic                               p3_load;
 
   logic p3_clk;
@@ -408,11 +409,11 @@ module irec_edge_stats
 
   assign p3_job = p3_segment.job;
 
-  logic signed [1:0][27:0] base_next;
-  logic signed [1:0][19:0] step_next;
+  logic signed [LINES-1:0][27:0] base_next;
+  logic signed [LINES-1:0][19:0] step_next;
 
   always_comb begin
-    for (int line = 0; line < 2; line++) begin
+    for (int line = 0; line < LINES; line++) begin
       logic [5:0] row;
       row = p3_segment.line + 6'(line);
       case (p3_job.mode)
@@ -445,9 +446,20 @@ module irec_edge_stats
     .gated_clk   (p4_clk)
   );
 
+  logic signed [LINES-1:0][27:0] line_base;
+  logic signed [LINES-1:0][19:0] line_step;
+
   always_ff @(posedge p4_clk) begin
-    row_base <= base_next;
-    row_step <= step_next;
+    line_base <= base_next;
+    line_step <= step_next;
+  end
+
+  // With one line a segment, the second line of the port repeats the first.
+  always_comb begin
+    for (int line = 0; line < 2; line++) begin
+      row_base[line] = line_base[line % LINES];
+      row_step[line] = line_step[line % LINES];
+    end
   end
 
 endmodule
