@@ -58,6 +58,7 @@ module irec_reference
 );
 
   localparam sample_t DEFAULT_SAMPLE = 10'd512;
+  localparam int      QUADS          = LANES / 4;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -442,13 +443,15 @@ module irec_reference
   // ---------------------------------------------------------------------------
 
   // Sample k of a write goes to entry stage_index + k, and stage_index is a
-  // multiple of four.
+  // multiple of four. Samples 4 to 7 come only from a segment of eight, whose
+  // stage_index is a multiple of eight, so they reach odd units only.
   always_comb begin
     for (int i = 0; i < 64; i++) begin
       staging_enable[i] = 1'b1;
       if (stage_valid && stage_index[5:2] == 4'(i / 4) && stage_mask[i % 4]) begin
         staging_next[i] = stage_data[i % 4];
-      end else if (stage_valid && stage_index[5:2] + 4'd1 == 4'(i / 4) && stage_mask[4 + i % 4]) begin
+      end else if (LANES == 8 && (i / 4) % 2 == 1 && stage_valid && stage_index[5:2] + 4'd1 == 4'(i / 4)
+                   && stage_mask[4 + i % 4]) begin
         staging_next[i] = stage_data[4 + i % 4];
       end else begin
         staging_next[i]   = staging[i];
@@ -495,20 +498,24 @@ module irec_reference
   assign bottom_padded = ~32'h0 << bottom_count[7:2];
   assign next_padded   = ~8'h0 << next_count[7:2];
 
+  // A staged load is at least four samples long, and the next-job buffer
+  // holds 32, so those inputs exist only for the entries they can write.
+
   // Top side, entry CORNER + 1 + i
   always_comb begin
     for (int i = 0; i < REF_UPPER; i++) begin
       top_enable[i] = 1'b1;
       top_next[i]   = top_pad;
       if (reference_load && load_staged_top) begin
-        if (i < 64 && 7'(i) < load_length) begin
+        if (i < 4 || (i < 64 && 7'(i) < load_length)) begin
           top_next[i] = staging_next[i % 64];
         end else begin
           top_next[i] = staged_pad;
         end
+      end else if (reference_load && i < 32) begin
+        top_next[i] = next_buffer[i % 32];
       end else if (reference_load) begin
-        top_next[i]   = next_buffer[i % 32];
-        top_enable[i] = (i < 32);
+        top_enable[i] = 1'b0;
       end else if (top_chunk_valid && top_chunk_index == 4'(i / 16)) begin
         top_next[i] = top_chunk[i % 16];
       end else begin
@@ -523,14 +530,15 @@ module irec_reference
       bottom_enable[i] = 1'b1;
       bottom_next[i]   = bottom_pad;
       if (reference_load && !load_staged_top) begin
-        if (i < 64 && 7'(i) < load_length) begin
+        if (i < 4 || (i < 64 && 7'(i) < load_length)) begin
           bottom_next[i] = staging_next[i % 64];
         end else begin
           bottom_next[i] = staged_pad;
         end
+      end else if (reference_load && i < 32) begin
+        bottom_next[i] = next_buffer[i % 32];
       end else if (reference_load) begin
-        bottom_next[i]   = next_buffer[i % 32];
-        bottom_enable[i] = (i < 32);
+        bottom_enable[i] = 1'b0;
       end else if (bottom_chunk_valid && bottom_chunk_index == 4'(i / 16)) begin
         bottom_next[i] = bottom_chunk[i % 16];
       end else begin
@@ -647,7 +655,7 @@ module irec_reference
       corner_enable[entry] = 1'b1;
       if (corner_valid[0] && corner_index[0] == 7'(entry)) begin
         corner_next[entry] = corner_data[0];
-      end else if (corner_valid[1] && corner_index[1] == 7'(entry)) begin
+      end else if (QUADS == 2 && corner_valid[1] && corner_index[1] == 7'(entry)) begin
         corner_next[entry] = corner_data[1];
       end else if (entry == 32) begin
         corner_next[entry]   = corner_store[64];
