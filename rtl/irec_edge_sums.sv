@@ -57,12 +57,12 @@ module irec_edge_sums
   // Sizes and counts are whole units of four positions. A side of b units
   // with a units fetched is padded over positions 4a + 1 to 4b, whose sum is
   // 2 (4 (b^2 - a^2) + (b - a)).
-  logic [2:0] above_log2;
-  logic [2:0] left_log2;
-  logic [4:0] above_limit;
-  logic [4:0] left_limit;
-  logic [4:0] above_pad_units;
-  logic [4:0] left_pad_units;
+  logic [2:0]  above_log2;
+  logic [2:0]  left_log2;
+  logic [4:0]  above_limit;
+  logic [4:0]  left_limit;
+  logic [4:0]  above_pad_units;
+  logic [4:0]  left_pad_units;
   logic [10:0] above_pad_positions;
   logic [10:0] left_pad_positions;
 
@@ -76,10 +76,12 @@ module irec_edge_sums
 
   function automatic logic [10:0] pad_positions(input logic [4:0] limit, input logic [2:0] log2_size);
     logic [10:0] size_units;
-    logic [10:0] fetched;
-    size_units = 11'd1 << (log2_size - 3'd2);
-    fetched    = 11'(limit);
-    return ((size_units * size_units - fetched * fetched) << 2) + size_units - fetched;
+    logic [10:0] size_square;
+    logic [9:0]  fetched_square;
+    size_units     = 11'd1 << (log2_size - 3'd2);
+    size_square    = 11'd1 << {log2_size - 3'd2, 1'b0};
+    fetched_square = limit * limit;
+    return ((size_square - 11'(fetched_square)) << 2) + size_units - 11'(limit);
   endfunction
 
   always_ff @(posedge clk) begin
@@ -87,34 +89,101 @@ module irec_edge_sums
       above_log2 <= fetch_log2_width;
       left_log2  <= fetch_log2_height;
     end
-    if (fetch_setup) begin
-      above_limit         <= side_limit(above_count, above_log2);
-      left_limit          <= side_limit(left_count, left_log2);
-      above_pad_units     <= 5'((6'd1 << (above_log2 - 3'd2)) - 6'(side_limit(above_count, above_log2)));
-      left_pad_units      <= 5'((6'd1 << (left_log2 - 3'd2)) - 6'(side_limit(left_count, left_log2)));
-      above_pad_positions <= pad_positions(side_limit(above_count, above_log2), above_log2);
-      left_pad_positions  <= pad_positions(side_limit(left_count, left_log2), left_log2);
-    end
+  end
+
+  logic setup_clk;
+
+  irec_clock_gate u_setup_gate (
+    .clk         (clk),
+    .enable      (fetch_setup),
+    .test_enable (scan_en),
+    .gated_clk   (setup_clk)
+  );
+
+  always_ff @(posedge setup_clk) begin
+    above_limit         <= side_limit(above_count, above_log2);
+    left_limit          <= side_limit(left_count, left_log2);
+    above_pad_units     <= 5'((6'd1 << (above_log2 - 3'd2)) - 6'(side_limit(above_count, above_log2)));
+    left_pad_units      <= 5'((6'd1 << (left_log2 - 3'd2)) - 6'(side_limit(left_count, left_log2)));
+    above_pad_positions <= pad_positions(side_limit(above_count, above_log2), above_log2);
+    left_pad_positions  <= pad_positions(side_limit(left_count, left_log2), left_log2);
   end
 
   // ---------------------------------------------------------------------------
   // Fetched sides: chunk and pad terms
   // ---------------------------------------------------------------------------
 
-  // Chunk c holds positions 16c + 1 to 16c + 16. Its term is the sum of the
-  // positions below the limit and their moment with weights 1 to 16, and the
-  // 16c part of the moment is added with the term.
-  function automatic logic [31:0] chunk_term(input sample_t [15:0] chunk,
-                                             input logic [3:0] index,
-                                             input logic [4:0] limit);
+  // Each returned chunk is copied, with its positions past the limit cleared,
+  // before its term is formed, because the chunk select behind the line
+  // buffer leaves no time for the adder tree.
+  function automatic sample_t [15:0] chunk_used(input sample_t [15:0] chunk,
+                                                input logic [3:0] index,
+                                                input logic [4:0] limit);
+    for (int k = 0; k < 16; k++) begin
+      chunk_used[k] = ({2'b00, index, 2'b00} + 8'(k / 4) < {3'b000, limit}) ? chunk[k] : '0;
+    end
+  endfunction
+
+  logic             above_copy_valid;
+  logic     [1:0]   above_copy_index;
+  sample_t  [15:0]  above_copy;
+  logic             left_copy_valid;
+  logic     [1:0]   left_copy_index;
+  sample_t  [15:0]  left_copy;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      above_copy_valid <= 1'b0;
+      left_copy_valid  <= 1'b0;
+    end else begin
+      above_copy_valid <= above_chunk_valid;
+      left_copy_valid  <= left_chunk_valid;
+    end
+  end
+
+  logic above_copy_clk;
+  logic left_copy_clk;
+
+  irec_clock_gate u_above_copy_gate (
+    .clk         (clk),
+    .enable      (above_chunk_valid),
+    .test_enable (scan_en),
+    .gated_clk   (above_copy_clk)
+  );
+
+  irec_clock_gate u_left_copy_gate (
+    .clk         (clk),
+    .enable      (left_chunk_valid),
+    .test_enable (scan_en),
+    .gated_clk   (left_copy_clk)
+  );
+
+  // Chunks 4 and up lie past every limit, so two index bits are kept.
+  always_ff @(posedge above_copy_clk) begin
+    above_copy_index <= above_chunk_index[1:0];
+    above_copy       <= chunk_used(above_chunk, above_chunk_index, above_limit);
+  end
+
+  always_ff @(posedge left_copy_clk) begin
+    left_copy_index <= left_chunk_index[1:0];
+    left_copy       <= chunk_used(left_chunk, left_chunk_index, left_limit);
+  end
+
+  // Chunk c holds positions 16c + 1 to 16c + 16. Its term is the sum and the
+  // moment with weights 1 to 16, and the 16c part of the moment is added with
+  // the term. Every weight is taken bit by bit, so that both sums are one
+  // adder tree each.
+  function automatic logic [31:0] chunk_term(input sample_t [15:0] chunk);
     logic [13:0] sum;
     logic [17:0] moment;
     sum    = '0;
     moment = '0;
     for (int k = 0; k < 16; k++) begin
-      if ({2'b00, index, 2'b00} + 8'(k / 4) < {3'b000, limit}) begin
-        sum    = sum + 14'(chunk[k]);
-        moment = moment + 18'(k + 1) * 18'(chunk[k]);
+      sum = sum + 14'(chunk[k]);
+      for (int b = 0; b < 5; b++) begin
+        if (((k + 1) >> b) % 2 == 1) begin
+          moment = moment + (18'(chunk[k]) << b);
+        end
       end
     end
     return {sum, moment};
@@ -125,8 +194,8 @@ module irec_edge_sums
   sample_t          above_pad;
   sample_t          left_pad;
 
-  assign above_chunk_term = chunk_term(above_chunk, above_chunk_index, above_limit);
-  assign left_chunk_term  = chunk_term(left_chunk, left_chunk_index, left_limit);
+  assign above_chunk_term = chunk_term(above_copy);
+  assign left_chunk_term  = chunk_term(left_copy);
   assign above_pad        = (above_count == 8'd0) ? DEFAULT_SAMPLE : above_last;
   assign left_pad         = (left_count == 8'd0) ? DEFAULT_SAMPLE : left_last;
 
@@ -144,27 +213,47 @@ module irec_edge_sums
       above_term_valid <= 1'b0;
       left_term_valid  <= 1'b0;
     end else begin
-      above_term_valid <= above_chunk_valid || fetch_pad;
-      left_term_valid  <= left_chunk_valid || fetch_pad;
+      above_term_valid <= above_copy_valid || fetch_pad;
+      left_term_valid  <= left_copy_valid || fetch_pad;
     end
   end
 
-  // Chunks and padding never meet in one cycle.
-  always_ff @(posedge clk) begin
-    if (above_chunk_valid) begin
-      above_term_chunk  <= above_chunk_index[1:0];
+  logic above_term_clk;
+  logic left_term_clk;
+
+  irec_clock_gate u_above_term_gate (
+    .clk         (clk),
+    .enable      (above_copy_valid || fetch_pad),
+    .test_enable (scan_en),
+    .gated_clk   (above_term_clk)
+  );
+
+  irec_clock_gate u_left_term_gate (
+    .clk         (clk),
+    .enable      (left_copy_valid || fetch_pad),
+    .test_enable (scan_en),
+    .gated_clk   (left_term_clk)
+  );
+
+  // The last chunk's term is taken at least one cycle before the pad.
+  always_ff @(posedge above_term_clk) begin
+    if (above_copy_valid) begin
+      above_term_chunk  <= above_copy_index;
       above_term_sum    <= 16'(above_chunk_term[31:18]);
       above_term_moment <= 22'(above_chunk_term[17:0]);
-    end else if (fetch_pad) begin
+    end else begin
       above_term_chunk  <= '0;
       above_term_sum    <= 16'({above_pad, 2'b00} * 12'(above_pad_units));
       above_term_moment <= 22'(above_pad * above_pad_positions) << 1;
     end
-    if (left_chunk_valid) begin
-      left_term_chunk  <= left_chunk_index[1:0];
+  end
+
+  always_ff @(posedge left_term_clk) begin
+    if (left_copy_valid) begin
+      left_term_chunk  <= left_copy_index;
       left_term_sum    <= 16'(left_chunk_term[31:18]);
       left_term_moment <= 22'(left_chunk_term[17:0]);
-    end else if (fetch_pad) begin
+    end else begin
       left_term_chunk  <= '0;
       left_term_sum    <= 16'({left_pad, 2'b00} * 12'(left_pad_units));
       left_term_moment <= 22'(left_pad * left_pad_positions) << 1;
@@ -201,7 +290,16 @@ module irec_edge_sums
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic fetched_clk;
+
+  irec_clock_gate u_fetched_gate (
+    .clk         (clk),
+    .enable      (fetch_start || above_term_valid || left_term_valid),
+    .test_enable (scan_en),
+    .gated_clk   (fetched_clk)
+  );
+
+  always_ff @(posedge fetched_clk) begin
     if (fetch_start) begin
       above_fetched_sum    <= '0;
       above_fetched_moment <= '0;
@@ -229,9 +327,13 @@ module irec_edge_sums
     stage_sum    = '0;
     stage_moment = '0;
     for (int k = 0; k < STAGE_SAMPLES; k++) begin
-      if (stage_mask[k]) begin
-        stage_sum    = stage_sum + 14'(stage_data[k]);
-        stage_moment = stage_moment + 16'(k + 1) * 16'(stage_data[k]);
+      sample_t sample;
+      sample    = stage_mask[k] ? stage_data[k] : '0;
+      stage_sum = stage_sum + 14'(sample);
+      for (int b = 0; b < 4; b++) begin
+        if (((k + 1) >> b) % 2 == 1) begin
+          stage_moment = stage_moment + (16'(sample) << b);
+        end
       end
     end
   end
@@ -250,13 +352,20 @@ module irec_edge_sums
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stage_valid) begin
-      stage_term_first  <= stage_first;
-      stage_term_unit   <= stage_index[5:2];
-      stage_term_sum    <= stage_sum;
-      stage_term_moment <= stage_moment;
-    end
+  logic stage_term_clk;
+
+  irec_clock_gate u_stage_term_gate (
+    .clk         (clk),
+    .enable      (stage_valid),
+    .test_enable (scan_en),
+    .gated_clk   (stage_term_clk)
+  );
+
+  always_ff @(posedge stage_term_clk) begin
+    stage_term_first  <= stage_first;
+    stage_term_unit   <= stage_index[5:2];
+    stage_term_sum    <= stage_sum;
+    stage_term_moment <= stage_moment;
   end
 
   logic [15:0]      staged_sum;
@@ -274,7 +383,16 @@ module irec_edge_sums
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic staged_clk;
+
+  irec_clock_gate u_staged_gate (
+    .clk         (clk),
+    .enable      (stage_term_valid),
+    .test_enable (scan_en),
+    .gated_clk   (staged_clk)
+  );
+
+  always_ff @(posedge staged_clk) begin
     staged_sum    <= staged_sum_next;
     staged_moment <= staged_moment_next;
   end
