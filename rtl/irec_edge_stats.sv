@@ -121,12 +121,15 @@ module irec_edge_stats
   assign p1_log2_width  = p1_job.log2_width;
   assign p1_log2_height = p1_job.log2_height;
 
-  // M0 = sum of e(0..size), corner included
-  logic [16:0] above_total;
-  logic [16:0] left_total;
+  // Plane moment about the side's center, M1 - (size/2) M0, where M0 is the
+  // sum of e(0..size) with the corner
+  logic signed [23:0] above_center_moment;
+  logic signed [23:0] left_center_moment;
 
-  assign above_total = 17'(p1_corner) + 17'(above_sum);
-  assign left_total  = 17'(p1_corner) + 17'(left_sum);
+  assign above_center_moment = 24'(above_moment) - (24'(above_sum) << (p1_log2_width - 3'd1))
+                             - (24'(p1_corner) << (p1_log2_width - 3'd1));
+  assign left_center_moment  = 24'(left_moment) - (24'(left_sum) << (p1_log2_height - 3'd1))
+                             - (24'(p1_corner) << (p1_log2_height - 3'd1));
 
   // DC sum of the available sides with its rounding term
   logic [17:0] dc_sum;
@@ -210,10 +213,8 @@ module irec_edge_stats
 
   // P2 registers
   segment_t                      p2_segment;
-  logic [16:0]                   p2_above_total;
-  logic [21:0]                   p2_above_first_moment;
-  logic [16:0]                   p2_left_total;
-  logic [21:0]                   p2_left_first_moment;
+  logic signed [23:0]            p2_above_moment;
+  logic signed [23:0]            p2_left_moment;
   logic [17:0]                   p2_dc_sum;
   logic [9:0]                    p2_reciprocal;
   sample_t                       p2_far_above;
@@ -243,10 +244,8 @@ module irec_edge_stats
 
   always_ff @(posedge p2_clk) begin
     p2_segment            <= p1_segment;
-    p2_above_total        <= above_total;
-    p2_above_first_moment <= above_moment;
-    p2_left_total         <= left_total;
-    p2_left_first_moment  <= left_moment;
+    p2_above_moment       <= above_center_moment;
+    p2_left_moment        <= left_center_moment;
     p2_dc_sum             <= dc_sum;
     p2_reciprocal         <= reciprocal;
     p2_far_above          <= p1_far_above;
@@ -287,21 +286,19 @@ module irec_edge_stats
     end
   end
 
-  // Plane: slope = (32 mult (M1 - (size/2) M0) + 2^(shift-1)) >> shift, with
-  // both products taken from constants so that one adder serves each size
-  function automatic logic signed [15:0] plane_slope(input logic [21:0] first_moment,
-                                                     input logic [16:0] total,
+  // Plane: slope = (mult (M1 - (size/2) M0) + 2^(shift-6)) >> (shift - 5),
+  // with the multiplier 13, 17, 5, 11 or 23 and the shift 2, 5, 6, 10 or 14
+  // for sizes 4 to 64
+  function automatic logic signed [15:0] plane_slope(input logic signed [23:0] moment,
                                                      input logic [2:0] log2_size);
-    logic signed [35:0] moment;
-    logic signed [35:0] mass;
-    moment = 36'(first_moment);
-    mass   = 36'(total);
+    logic signed [28:0] centered;
+    centered = 29'(moment);
     case (log2_size)
-      3'd2:    return 16'((moment * 36'sd416 - mass * 36'sd832   + 36'sd64)     >>> 7);
-      3'd3:    return 16'((moment * 36'sd544 - mass * 36'sd2176  + 36'sd512)    >>> 10);
-      3'd4:    return 16'((moment * 36'sd160 - mass * 36'sd1280  + 36'sd1024)   >>> 11);
-      3'd5:    return 16'((moment * 36'sd352 - mass * 36'sd5632  + 36'sd16384)  >>> 15);
-      default: return 16'((moment * 36'sd736 - mass * 36'sd23552 + 36'sd262144) >>> 19);
+      3'd2:    return 16'((centered * 29'sd13 + 29'sd2)    >>> 2);
+      3'd3:    return 16'((centered * 29'sd17 + 29'sd16)   >>> 5);
+      3'd4:    return 16'((centered * 29'sd5  + 29'sd32)   >>> 6);
+      3'd5:    return 16'((centered * 29'sd11 + 29'sd512)  >>> 10);
+      default: return 16'((centered * 29'sd23 + 29'sd8192) >>> 14);
     endcase
   endfunction
 
@@ -309,8 +306,8 @@ module irec_edge_stats
   logic signed [15:0] slope_y_next;
   logic signed [12:0] twist_next;
 
-  assign slope_x_next = plane_slope(p2_above_first_moment, p2_above_total, p2_log2_width);
-  assign slope_y_next = plane_slope(p2_left_first_moment, p2_left_total, p2_log2_height);
+  assign slope_x_next = plane_slope(p2_above_moment, p2_log2_width);
+  assign slope_y_next = plane_slope(p2_left_moment, p2_log2_height);
   assign twist_next   = 13'((14'(p2_bilinear_corner) << 1) - 14'(p2_far_above) - 14'(p2_far_left));
 
   // Bilinear terms of each line y that need no twist:
