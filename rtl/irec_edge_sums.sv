@@ -169,28 +169,30 @@ module irec_edge_sums
     left_copy       <= chunk_used(left_chunk, left_chunk_index, left_limit);
   end
 
-  // Chunk c holds positions 16c + 1 to 16c + 16. Its term is the sum and the
-  // moment with weights 1 to 16, and the 16c part of the moment is added with
-  // the term. Every weight is taken bit by bit, so that both sums are one
-  // adder tree each.
-  function automatic logic [31:0] chunk_term(input sample_t [15:0] chunk);
-    logic [13:0] sum;
-    logic [17:0] moment;
+  // Chunk c holds positions 16c + 1 to 16c + 16. Its term is kept as two
+  // halves of eight samples, each with its sum and its moment with weights
+  // 1 to 8, taken bit by bit so that each is one short adder tree. The
+  // accumulator adds the 8 and 16c parts.
+  function automatic logic [57:0] chunk_term(input sample_t [15:0] chunk);
+    logic [1:0][12:0] sum;
+    logic [1:0][15:0] moment;
     sum    = '0;
     moment = '0;
-    for (int k = 0; k < 16; k++) begin
-      sum = sum + 14'(chunk[k]);
-      for (int b = 0; b < 5; b++) begin
-        if (((k + 1) >> b) % 2 == 1) begin
-          moment = moment + (18'(chunk[k]) << b);
+    for (int half = 0; half < 2; half++) begin
+      for (int k = 0; k < 8; k++) begin
+        sum[half] = sum[half] + 13'(chunk[8 * half + k]);
+        for (int b = 0; b < 4; b++) begin
+          if (((k + 1) >> b) % 2 == 1) begin
+            moment[half] = moment[half] + (16'(chunk[8 * half + k]) << b);
+          end
         end
       end
     end
-    return {sum, moment};
+    return {sum[1], moment[1], sum[0], moment[0]};
   endfunction
 
-  logic [31:0]      above_chunk_term;
-  logic [31:0]      left_chunk_term;
+  logic [57:0]      above_chunk_term;
+  logic [57:0]      left_chunk_term;
   sample_t          above_pad;
   sample_t          left_pad;
 
@@ -203,10 +205,14 @@ module irec_edge_sums
   logic [1:0]       above_term_chunk;
   logic [15:0]      above_term_sum;
   logic [21:0]      above_term_moment;
+  logic [12:0]      above_term_high_sum;
+  logic [15:0]      above_term_high_moment;
   logic             left_term_valid;
   logic [1:0]       left_term_chunk;
   logic [15:0]      left_term_sum;
   logic [21:0]      left_term_moment;
+  logic [12:0]      left_term_high_sum;
+  logic [15:0]      left_term_high_moment;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -238,25 +244,33 @@ module irec_edge_sums
   // The last chunk's term is taken at least one cycle before the pad.
   always_ff @(posedge above_term_clk) begin
     if (above_copy_valid) begin
-      above_term_chunk  <= above_copy_index;
-      above_term_sum    <= 16'(above_chunk_term[31:18]);
-      above_term_moment <= 22'(above_chunk_term[17:0]);
+      above_term_chunk       <= above_copy_index;
+      above_term_sum         <= 16'(above_chunk_term[28:16]);
+      above_term_moment      <= 22'(above_chunk_term[15:0]);
+      above_term_high_sum    <= above_chunk_term[57:45];
+      above_term_high_moment <= above_chunk_term[44:29];
     end else begin
-      above_term_chunk  <= '0;
-      above_term_sum    <= 16'({above_pad, 2'b00} * 12'(above_pad_units));
-      above_term_moment <= 22'(above_pad * above_pad_positions) << 1;
+      above_term_chunk       <= '0;
+      above_term_sum         <= 16'({above_pad, 2'b00} * 12'(above_pad_units));
+      above_term_moment      <= 22'(above_pad * above_pad_positions) << 1;
+      above_term_high_sum    <= '0;
+      above_term_high_moment <= '0;
     end
   end
 
   always_ff @(posedge left_term_clk) begin
     if (left_copy_valid) begin
-      left_term_chunk  <= left_copy_index;
-      left_term_sum    <= 16'(left_chunk_term[31:18]);
-      left_term_moment <= 22'(left_chunk_term[17:0]);
+      left_term_chunk       <= left_copy_index;
+      left_term_sum         <= 16'(left_chunk_term[28:16]);
+      left_term_moment      <= 22'(left_chunk_term[15:0]);
+      left_term_high_sum    <= left_chunk_term[57:45];
+      left_term_high_moment <= left_chunk_term[44:29];
     end else begin
-      left_term_chunk  <= '0;
-      left_term_sum    <= 16'({left_pad, 2'b00} * 12'(left_pad_units));
-      left_term_moment <= 22'(left_pad * left_pad_positions) << 1;
+      left_term_chunk       <= '0;
+      left_term_sum         <= 16'({left_pad, 2'b00} * 12'(left_pad_units));
+      left_term_moment      <= 22'(left_pad * left_pad_positions) << 1;
+      left_term_high_sum    <= '0;
+      left_term_high_moment <= '0;
     end
   end
 
@@ -279,14 +293,16 @@ module irec_edge_sums
     left_fetched_sum_next     = left_fetched_sum;
     left_fetched_moment_next  = left_fetched_moment;
     if (above_term_valid) begin
-      above_fetched_sum_next    = above_fetched_sum + above_term_sum;
-      above_fetched_moment_next = above_fetched_moment + above_term_moment
-                                + ((22'(above_term_chunk) * 22'(above_term_sum)) << 4);
+      above_fetched_sum_next    = above_fetched_sum + above_term_sum + 16'(above_term_high_sum);
+      above_fetched_moment_next = above_fetched_moment + above_term_moment + 22'(above_term_high_moment)
+                                + (22'(above_term_high_sum) << 3)
+                                + ((22'(above_term_chunk) * (22'(above_term_sum) + 22'(above_term_high_sum))) << 4);
     end
     if (left_term_valid) begin
-      left_fetched_sum_next    = left_fetched_sum + left_term_sum;
-      left_fetched_moment_next = left_fetched_moment + left_term_moment
-                               + ((22'(left_term_chunk) * 22'(left_term_sum)) << 4);
+      left_fetched_sum_next    = left_fetched_sum + left_term_sum + 16'(left_term_high_sum);
+      left_fetched_moment_next = left_fetched_moment + left_term_moment + 22'(left_term_high_moment)
+                               + (22'(left_term_high_sum) << 3)
+                               + ((22'(left_term_chunk) * (22'(left_term_sum) + 22'(left_term_high_sum))) << 4);
     end
   end
 
