@@ -20,12 +20,12 @@ module irec_left_column
   output sample_t  [15:0]                read_data
 );
 
-  sample_t [127:0] column;
-  logic    [127:0] row_enable;
-  sample_t [127:0] row_next;
-  sample_t [31:0]  window;
-  logic    [2:0]   block;
-  logic    [1:0]   quarter;
+  sample_t [127:0]    column;
+  logic    [127:0]    row_enable;
+  sample_t [127:0]    row_next;
+  sample_t [3:0][3:0] bank_unit;
+  logic    [2:0]      block;
+  logic    [1:0]      quarter;
 
   // ---------------------------------------------------------------------------
   // Flop array
@@ -66,22 +66,29 @@ module irec_left_column
 
 
   // ---------------------------------------------------------------------------
-  // Read: two aligned blocks of 16, then a shift by whole units
+  // Read: one unit of four rows from each bank, then a rotation
   // ---------------------------------------------------------------------------
 
+  // Bank b holds the units of four rows whose index is b modulo 4. The four
+  // units from read_row on lie in four different banks, so each bank selects
+  // one unit and the rotation by read_row[3:2] puts them in order. Units past
+  // the last row read zero.
   assign block   = read_row[6:4];
   assign quarter = read_row[3:2];
 
   always_comb begin
-    for (int k = 0; k < 16; k++) begin
-      window[k]      = column[{block, 4'(k)}];
-      window[16 + k] = (block == 3'd7) ? '0 : column[{3'(block + 3'd1), 4'(k)}];
+    for (int bank = 0; bank < 4; bank++) begin
+      logic [3:0] unit_block;
+      unit_block = 4'(block) + ((2'(bank) < quarter) ? 4'd1 : 4'd0);
+      for (int k = 0; k < 4; k++) begin
+        bank_unit[bank][k] = unit_block[3] ? '0 : column[{unit_block[2:0], 2'(bank), 2'(k)}];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 16; k++) begin
-      read_data[k] <= window[{quarter, 2'b00} + 5'(k)];
+      read_data[k] <= bank_unit[2'(k / 4) + quarter][k % 4];
     end
   end
 
