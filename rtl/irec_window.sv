@@ -45,12 +45,11 @@ module irec_window
 
   // Spans of modes that read one side start at CORNER - 1 or above, and those
   // of modes 13 to 23 at CORNER - 66, the first entry of the file, or above.
-  // One region of 136 entries, based at one of these two starts, holds them.
-  localparam int REGION_SIZE     = 136;
-  localparam int LANE_BITS       = $clog2(LANES);
-  localparam int ONE_SIDE_BASE   = REF_CORNER - 1;
-  localparam int BOTH_SIDES_BASE = REF_CORNER - REF_LOWER;
-  localparam int SHIFT_BITS      = 8;
+  // The region is the whole file, so its capture needs no multiplexer.
+  localparam int REGION_SIZE   = REF_SIZE;
+  localparam int LANE_BITS     = $clog2(LANES);
+  localparam int ONE_SIDE_BASE = REF_CORNER - 1;
+  localparam int SHIFT_BITS    = 8;
 
   // ---------------------------------------------------------------------------
   // Mode tables
@@ -130,23 +129,21 @@ module irec_window
 
   // Displacements of the segment's lines and of its first position
   logic [14:0] main_first;
-  logic [14:0] main_second;
   logic [14:0] cross_first;
 
   assign main_first  = displacement(7'(issue_segment.line) + 7'd1, issue_main_rate);
-  assign main_second = displacement(7'(issue_segment.line) + 7'd2, issue_main_rate);
   assign cross_first = displacement(7'(issue_first) + 7'd1, issue_cross_rate);
 
-  // Span start, relative to the region base
+  // Span start in the file
   // The span starts one entry below the lowest tap of lane 0. Every tap of the
   // segment then lies at an offset of 0 to 11 with 8 lanes, or 1 to 7 with 4.
   logic signed [11:0] start_one_side;
   logic signed [11:0] start_upper;
   logic signed [11:0] start_lower;
   logic               lane0_upper;
-  logic signed [11:0] start_relative;
+  logic signed [11:0] start_next;
 
-  assign start_one_side = 12'(issue_first) + 12'(main_first[14:5]);
+  assign start_one_side = 12'(ONE_SIDE_BASE) + 12'(issue_first) + 12'(main_first[14:5]);
   assign start_upper    = 12'sd64 + 12'(issue_first) - 12'(main_first[14:5]);
   assign start_lower    = 12'sd63 - 12'(issue_segment.line) + 12'(cross_first[14:5]);
   assign lane0_upper    = issue_columns ? (10'(issue_first) >= main_first[14:5])
@@ -154,31 +151,16 @@ module irec_window
 
   always_comb begin
     if (is_both_sides(issue_job.mode)) begin
-      start_relative = lane0_upper ? start_upper : start_lower;
+      start_next = lane0_upper ? start_upper : start_lower;
     end else begin
-      start_relative = start_one_side;
+      start_next = start_one_side;
     end
   end
 
   // Region of the file that holds the segment's taps
   // The file may change as soon as the job's last segment leaves the issue
   // register, so P1 captures every entry that P2 can select.
-  sample_t [REGION_SIZE-1:0] region_next;
-  logic                      region_load;
-
-  // The one-side region runs 6 entries past the end of the file. They take
-  // the last sample, which P2 puts in their place in every case.
-  always_comb begin
-    for (int entry = 0; entry < REGION_SIZE; entry++) begin
-      if (is_both_sides(issue_job.mode)) begin
-        region_next[entry] = reference_file[BOTH_SIDES_BASE + entry];
-      end else if (ONE_SIDE_BASE + entry < REF_SIZE) begin
-        region_next[entry] = reference_file[ONE_SIDE_BASE + entry];
-      end else begin
-        region_next[entry] = reference_file[REF_SIZE - 1];
-      end
-    end
-  end
+  logic region_load;
 
   assign region_load = issue_valid && (is_one_side(issue_job.mode) || is_both_sides(issue_job.mode));
 
@@ -196,9 +178,9 @@ module irec_window
   end
 
   // Edge samples: the upper side at every lane position, the lower side at
-  // the segment's one or two lines
+  // the segment's first line
   sample_t [LANES-1:0] upper_next;
-  sample_t [1:0]       lower_next;
+  sample_t             lower_next;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -208,8 +190,7 @@ module irec_window
         upper_next[lane] = reference_file[REF_CORNER + 1 + LANES * int'(issue_segment.segment) + lane];
       end
     end
-    lower_next[0] = reference_file[REF_CORNER - 1 - int'(issue_segment.line)];
-    lower_next[1] = reference_file[REF_CORNER - 2 - int'(issue_segment.line)];
+    lower_next = reference_file[REF_CORNER - 1 - int'(issue_segment.line)];
   end
 
   // P1 registers
@@ -217,12 +198,11 @@ module irec_window
   segment_t                  p1_segment;
   logic signed [11:0]        p1_start;
   logic [14:0]               p1_main_first;
-  logic [14:0]               p1_main_second;
   logic [3:0]                p1_cross_rate;
   sample_t                   p1_clamp;
   sample_t [LANES-1:0]       p1_upper;
-  sample_t [1:0]             p1_lower;
-  sample_t [REGION_SIZE-1:0] p1_region;
+  sample_t                   p1_lower;
+  sample_t [REGION_SIZE-1:0] p1_region_inverted;
 
   logic p1_clk;
   logic region_clk;
@@ -251,20 +231,45 @@ module irec_window
 
   always_ff @(posedge p1_clk) begin
     p1_segment     <= issue_segment;
-    p1_start       <= start_relative;
+    p1_start       <= start_next;
     p1_main_first  <= main_first;
-    p1_main_second <= main_second;
     p1_cross_rate  <= issue_cross_rate;
     p1_clamp       <= clamp_next;
     p1_upper       <= upper_next;
     p1_lower       <= lower_next;
   end
 
+  // The region is stored inverted. The file's flip-flops have only an
+  // inverted output, which then feeds the region without an inverter.
   always_ff @(posedge region_clk) begin
-    p1_region <= region_next;
+    p1_region_inverted <= ~reference_file;
   end
 
-  assign line_left = p1_lower;
+  // ---------------------------------------------------------------------------
+  // Second line of a paired segment, 8 lanes only
+  // ---------------------------------------------------------------------------
+
+  logic [14:0] p1_main_second;
+  sample_t     p1_lower_second;
+
+  if (SEGMENT_LINES == 2) begin : g_p1_second
+    logic [14:0] main_second;
+    sample_t     lower_second;
+
+    assign main_second  = displacement(7'(issue_segment.line) + 7'd2, issue_main_rate);
+    assign lower_second = reference_file[REF_CORNER - 2 - int'(issue_segment.line)];
+
+    always_ff @(posedge p1_clk) begin
+      p1_main_second  <= main_second;
+      p1_lower_second <= lower_second;
+    end
+  end else begin : g_p1_single
+    assign p1_main_second  = '0;
+    assign p1_lower_second = '0;
+  end
+
+  assign line_left[0] = p1_lower;
+  assign line_left[1] = p1_lower_second;
 
   // =============================================================================
   // P2: span selection, lane displacements across the line
@@ -286,7 +291,7 @@ module irec_window
   sample_t [SHIFT_BITS:0][REGION_SIZE-1:0] shifted;
 
   always_comb begin
-    shifted[SHIFT_BITS] = p1_region;
+    shifted[SHIFT_BITS] = ~p1_region_inverted;
     for (int step = SHIFT_BITS - 1; step >= 0; step--) begin
       for (int entry = 0; entry < REGION_SIZE; entry++) begin
         if (p1_start[step] && entry + (1 << step) < REGION_SIZE) begin
@@ -305,7 +310,7 @@ module irec_window
   sample_t [SPAN_SIZE-1:0] span_next;
   logic signed [11:0]      clamp_limit;
 
-  assign clamp_limit = 12'sd1 + (12'sd2 <<< p1_log2_length);
+  assign clamp_limit = 12'(REF_CORNER) + (12'sd2 <<< p1_log2_length);
 
   always_comb begin
     for (int entry = 0; entry < SPAN_SIZE; entry++) begin
@@ -319,30 +324,19 @@ module irec_window
 
   // Lane positions in the line frame
   logic [LANES-1:0][5:0] p1_position;
-  logic [LANES-1:0][5:0] p1_line;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      if (p1_paired) begin
-        p1_position[lane] = 6'(lane % 4);
-        p1_line[lane]     = p1_segment.line + 6'(lane / 4);
-      end else begin
-        p1_position[lane] = p1_first + 6'(lane);
-        p1_line[lane]     = p1_segment.line;
-      end
+      p1_position[lane] = p1_paired ? 6'(lane % 4) : p1_first + 6'(lane);
     end
   end
 
-  // Cross displacement of every lane, and the lane's job coordinates
+  // Cross displacement of every lane
   logic [LANES-1:0][14:0] cross_next;
-  logic [LANES-1:0][5:0]  x_next;
-  logic [LANES-1:0][5:0]  y_next;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       cross_next[lane] = displacement(7'(p1_position[lane]) + 7'd1, p1_cross_rate);
-      x_next[lane]     = p1_columns ? p1_line[lane] : p1_position[lane];
-      y_next[lane]     = p1_columns ? p1_position[lane] : p1_line[lane];
     end
   end
 
@@ -351,15 +345,10 @@ module irec_window
   segment_t                p2_segment;
   logic signed [11:0]      p2_start;
   logic [14:0]             p2_main_first;
-  logic [14:0]             p2_main_second;
   sample_t [SPAN_SIZE-1:0] p2_span;
   logic [LANES-1:0][14:0]  p2_cross;
-  logic [LANES-1:0][5:0]   p2_position;
-  logic [LANES-1:0][5:0]   p2_line;
-  logic [LANES-1:0][5:0]   p2_x;
-  logic [LANES-1:0][5:0]   p2_y;
   sample_t [LANES-1:0]     p2_upper;
-  sample_t [1:0]           p2_lower;
+  sample_t                 p2_lower;
 
   logic p2_clk;
 
@@ -382,28 +371,61 @@ module irec_window
     p2_segment     <= p1_segment;
     p2_start       <= p1_start;
     p2_main_first  <= p1_main_first;
-    p2_main_second <= p1_main_second;
     p2_span        <= span_next;
     p2_cross       <= cross_next;
-    p2_position    <= p1_position;
-    p2_line        <= p1_line;
-    p2_x           <= x_next;
-    p2_y           <= y_next;
     p2_upper       <= p1_upper;
     p2_lower       <= p1_lower;
+  end
+
+  logic [14:0] p2_main_second;
+  logic [5:0]  p2_line_second;
+  sample_t     p2_lower_second;
+
+  if (SEGMENT_LINES == 2) begin : g_p2_second
+    always_ff @(posedge p2_clk) begin
+      p2_main_second  <= p1_main_second;
+      p2_line_second  <= p1_segment.line + 6'd1;
+      p2_lower_second <= p1_lower_second;
+    end
+  end else begin : g_p2_single
+    assign p2_main_second  = '0;
+    assign p2_line_second  = '0;
+    assign p2_lower_second = '0;
   end
 
   // =============================================================================
   // P3: every lane's taps, phase and edge samples
   // =============================================================================
 
-  job_t p2_job;
-  logic p2_columns;
-  logic p2_paired;
+  job_t       p2_job;
+  logic       p2_columns;
+  logic       p2_paired;
+  logic [5:0] p2_first;
 
   assign p2_job     = p2_segment.job;
   assign p2_columns = p2_job.by_columns;
   assign p2_paired  = LANES == 8 && (p2_columns ? p2_job.log2_height : p2_job.log2_width) == 3'd2;
+  assign p2_first   = p2_paired ? 6'd0 : 6'(p2_segment.segment) << LANE_BITS;
+
+  // Lane positions in the line frame, and the lane's job coordinates
+  logic [LANES-1:0][5:0] p2_position;
+  logic [LANES-1:0][5:0] p2_line;
+  logic [LANES-1:0][5:0] x_next;
+  logic [LANES-1:0][5:0] y_next;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (p2_paired) begin
+        p2_position[lane] = 6'(lane % 4);
+        p2_line[lane]     = (lane >= 4) ? p2_line_second : p2_segment.line;
+      end else begin
+        p2_position[lane] = p2_first + 6'(lane);
+        p2_line[lane]     = p2_segment.line;
+      end
+      x_next[lane] = p2_columns ? p2_line[lane] : p2_position[lane];
+      y_next[lane] = p2_columns ? p2_position[lane] : p2_line[lane];
+    end
+  end
 
   logic [LANES-1:0][4:0] offset_next;
   logic [LANES-1:0][4:0] phase_next;
@@ -459,7 +481,7 @@ module irec_window
       end
 
       // Edge samples in picture orientation
-      lower = (p2_paired && lane >= 4) ? p2_lower[1] : p2_lower[0];
+      lower = (p2_paired && lane >= 4) ? p2_lower_second : p2_lower;
       above_next[lane] = p2_columns ? lower : p2_upper[lane];
       left_next[lane]  = p2_columns ? p2_upper[lane] : lower;
     end
@@ -489,8 +511,8 @@ module irec_window
     tap_offset     <= offset_next;
     tap_phase      <= phase_next;
     tap_reverse    <= reverse_next;
-    lane_x         <= p2_x;
-    lane_y         <= p2_y;
+    lane_x         <= x_next;
+    lane_y         <= y_next;
     edge_above     <= above_next;
     edge_left      <= left_next;
   end

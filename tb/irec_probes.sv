@@ -9,9 +9,7 @@
 module irec_index_probe
   import irec_pkg::*;
 #(
-  parameter int SPAN_SIZE       = LANES + 4,
-  parameter int ONE_SIDE_BASE   = REF_CORNER - 1,
-  parameter int BOTH_SIDES_BASE = 0
+  parameter int SPAN_SIZE = LANES + 4
 ) (
   input  logic                           clk,
   input  logic                           reset_n,
@@ -124,7 +122,7 @@ module irec_index_probe
       // Angular modes: the span base and four taps a lane, with the clamp of
       // one-side modes at the last upper sample
       if (one_side(mode) || both_sides(mode)) begin
-        base = (both_sides(mode) ? BOTH_SIDES_BASE : ONE_SIDE_BASE) + int'(p3_start);
+        base = int'(p3_start);
         for (int lane = 0; lane < LANES; lane++) begin
           first = tap_offset[lane][3] ? 8 : int'(tap_offset[lane][2:0]);
           for (int tap = -1; tap < 4; tap++) begin
@@ -316,9 +314,7 @@ endmodule
 // -----------------------------------------------------------------------------
 
 bind irec_window irec_index_probe #(
-  .SPAN_SIZE       (SPAN_SIZE),
-  .ONE_SIDE_BASE   (ONE_SIDE_BASE),
-  .BOTH_SIDES_BASE (BOTH_SIDES_BASE)
+  .SPAN_SIZE (SPAN_SIZE)
 ) u_index_probe (.*);
 
 bind irec_reconstruct irec_turnaround_probe u_turnaround_probe (.*);
