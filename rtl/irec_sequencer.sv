@@ -160,14 +160,13 @@ module irec_sequencer
   logic [4:0]      unit_width;
   logic [4:0]      unit_height;
   logic [6:0]      unit_mode;
+  logic [4:0]      job_row;
+  logic [4:0]      job_column;
 
   // Availability map of the CTU, one bit per 4x4 unit, row by row
   logic [31:0][31:0] coded;
   logic [31:0]     map_row;
   logic [31:0]     map_column;
-  logic            map_corner;
-  logic            map_above;
-  logic            map_left;
   entry_t          decoded;
 
   // Job queue
@@ -243,25 +242,24 @@ module irec_sequencer
   assign horizontal = (cu_split == 3'd1) || (cu_split == 3'd3) || (cu_split == 3'd4);
   assign vertical   = (cu_split == 3'd2) || (cu_split == 3'd5) || (cu_split == 3'd6);
 
+  // The job's unit within the CTU is kept in job_row and job_column, which
+  // DECODE_ALLOC loads with the CU's and each DECODE_JOB steps by a quarter.
+  // The availability below then starts from flip-flops and not from an adder.
+  always_ff @(posedge clk) begin
+    if (decode_state == DECODE_ALLOC) begin
+      job_row    <= cu_y[4:0];
+      job_column <= cu_x[4:0];
+    end else if (decode_state == DECODE_JOB) begin
+      job_row    <= job_row + (horizontal ? 5'((7'd1 << cu_log2_height) >> 4) : 5'd0);
+      job_column <= job_column + (vertical ? 5'((7'd1 << cu_log2_width) >> 4) : 5'd0);
+    end
+  end
+
   always_comb begin
-    logic [4:0] quarter_width;
-    logic [4:0] quarter_height;
-
-    quarter_width    = 5'((7'd1 << cu_log2_width) >> 4);
-    quarter_height   = 5'((7'd1 << cu_log2_height) >> 4);
-    unit_x           = cu_x;
-    unit_y           = cu_y;
-    unit_log2_width  = cu_log2_width;
-    unit_log2_height = cu_log2_height;
-
-    if (horizontal) begin
-      unit_y           = cu_y + 11'(quarter_height * 5'(job_index));
-      unit_log2_height = cu_log2_height - 3'd2;
-    end
-    if (vertical) begin
-      unit_x           = cu_x + 11'(quarter_width * 5'(job_index));
-      unit_log2_width  = cu_log2_width - 3'd2;
-    end
+    unit_x           = {cu_x[10:5], job_column};
+    unit_y           = {cu_y[10:5], job_row};
+    unit_log2_width  = vertical ? cu_log2_width - 3'd2 : cu_log2_width;
+    unit_log2_height = horizontal ? cu_log2_height - 3'd2 : cu_log2_height;
 
     unit_width  = 5'((7'd1 << unit_log2_width) >> 2);
     unit_height = 5'((7'd1 << unit_log2_height) >> 2);
@@ -282,20 +280,25 @@ module irec_sequencer
   // of CTUs to the left in the same CTU row are coded, and the rest are not.
   // The CU itself is marked only after its last job, which its own jobs never
   // read outside the edges they take from the staging array.
-  always_ff @(posedge clk) begin
-    logic [4:0] row;
-    logic [4:0] column;
+  logic [4:0]  map_read_row;
+  logic [4:0]  map_read_column;
+  logic [31:0] row_bits;
+  logic [31:0] column_bits;
 
-    row    = 5'(unit_y[4:0] - 5'd1);
-    column = 5'(unit_x[4:0] - 5'd1);
+  assign map_read_row    = 5'(job_row - 5'd1);
+  assign map_read_column = 5'(job_column - 5'd1);
+  assign row_bits        = coded[map_read_row];
+
+  always_comb begin
+    for (int r = 0; r < 32; r++) begin
+      column_bits[r] = coded[r][map_read_column];
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (decode_state == DECODE_SELECT) begin
-      map_row    <= coded[row];
-      map_corner <= coded[row][column];
-      map_above  <= coded[row][unit_x[4:0]];
-      map_left   <= coded[unit_y[4:0]][column];
-      for (int r = 0; r < 32; r++) begin
-        map_column[r] <= coded[r][column];
-      end
+      map_row    <= row_bits;
+      map_column <= column_bits;
     end
   end
 
@@ -330,6 +333,9 @@ module irec_sequencer
     logic        above;
     logic        left;
     logic        corner;
+    logic        map_above;
+    logic        map_left;
+    logic        map_corner;
     logic        top_of_ctu;
     logic        left_of_ctu;
     logic [5:0]  right_start;
@@ -345,6 +351,12 @@ module irec_sequencer
 
     top_of_ctu  = (unit_y[4:0] == 5'd0);
     left_of_ctu = (unit_x[4:0] == 5'd0);
+
+    // The job's own units are taken from the row above and the column left
+    // of it, which DECODE_SELECT registered for the same job.
+    map_above  = map_row[job_column];
+    map_left   = map_column[job_row];
+    map_corner = map_row[map_read_column];
 
     // Above and above-right
     above       = (unit_y != 11'd0) && (top_of_ctu || map_above);
@@ -556,22 +568,44 @@ module irec_sequencer
   end
 
   // The map is cleared when the first CU of a CTU is taken and marked when
-  // the CU's last job has been queued.
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      coded <= '0;
-    end else if (decode_state == DECODE_ALLOC && alloc_ready && !alloc.picture_start && cu_new_ctu) begin
-      coded <= '0;
-    end else if (decode_state == DECODE_MARK) begin
-      for (int r = 0; r < 32; r++) begin
-        for (int c = 0; c < 32; c++) begin
-          if (5'(r) >= cu_y[4:0] && 6'(r) < 6'(cu_y[4:0]) + 6'((7'd1 << cu_log2_height) >> 2)
-              && 5'(c) >= cu_x[4:0] && 6'(c) < 6'(cu_x[4:0]) + 6'((7'd1 << cu_log2_width) >> 2)) begin
-            coded[r][c] <= 1'b1;
-          end
-        end
-      end
+  // the CU's last job has been queued. The CU's rows and columns are decoded
+  // once, and each row is clocked only when it is cleared or marked.
+  logic        map_clear;
+  logic        map_keep;
+  logic [31:0] mark_rows;
+  logic [31:0] mark_columns;
+
+  assign map_clear = decode_state == DECODE_ALLOC && alloc_ready && !alloc.picture_start && cu_new_ctu;
+  assign map_keep  = reset_n && !map_clear;
+
+  always_comb begin
+    logic [5:0] row_end;
+    logic [5:0] column_end;
+
+    row_end    = 6'(cu_y[4:0]) + 6'((7'd1 << cu_log2_height) >> 2);
+    column_end = 6'(cu_x[4:0]) + 6'((7'd1 << cu_log2_width) >> 2);
+    for (int k = 0; k < 32; k++) begin
+      mark_rows[k]    = 5'(k) >= cu_y[4:0] && 6'(k) < row_end;
+      mark_columns[k] = 5'(k) >= cu_x[4:0] && 6'(k) < column_end;
     end
+  end
+
+  for (genvar r = 0; r < 32; r++) begin : g_map_row
+    logic        map_clk;
+    logic [31:0] stored;
+
+    irec_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (!map_keep || decode_state == DECODE_MARK && mark_rows[r]),
+      .test_enable (scan_en),
+      .gated_clk   (map_clk)
+    );
+
+    always_ff @(posedge map_clk) begin
+      stored <= {32{map_keep}} & (stored | mark_columns);
+    end
+
+    assign coded[r] = stored;
   end
 
   // ===========================================================================
