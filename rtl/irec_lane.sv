@@ -204,7 +204,6 @@ module irec_lane
     p4_shift          <= shift;
     p4_log2_width     <= log2_width;
     p4_bilinear       <= mode == 7'd2;
-    p4_second_line    <= lane_y != window_segment.line;
     p4_column         <= lane_x[LANE_BITS-1:0];
     p4_phase          <= tap_phase;
     p4_tap_difference <= tap_difference;
@@ -216,6 +215,15 @@ module irec_lane
     p4_weight_left    <= weight_left;
     p4_weight_above   <= weight_above;
     p4_filter_weight  <= filter_weight;
+  end
+
+  // Second line of a paired segment, 8 lanes only
+  if (SEGMENT_LINES == 2) begin : g_second_line
+    always_ff @(posedge p4_clk) begin
+      p4_second_line <= lane_y != window_segment.line;
+    end
+  end else begin : g_one_line
+    assign p4_second_line = 1'b0;
   end
 
   // =============================================================================
