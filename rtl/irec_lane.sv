@@ -104,14 +104,15 @@ module irec_lane
   end
 
   // Angular taps
-  // The first tap lies at an offset of 0 to 8, so bit 3 of the offset marks
-  // offset 8 and bit 4 is always 0.
+  // The first tap lies at an offset of 0 to 8 with 8 lanes and of 1 to 7
+  // with 4, so bit 3 of the offset marks offset 8 and bit 4 is always 0.
+  // At 4 lanes the offset 8 input is left out, and with it span entry 11.
   sample_t [3:0] pick;
   sample_t [3:0] tap;
 
   always_comb begin
     for (int index = 0; index < 4; index++) begin
-      if (tap_offset[3]) begin
+      if (LANES == 8 && tap_offset[3]) begin
         pick[index] = span[8 + index];
       end else begin
         pick[index] = span[4'(tap_offset[2:0]) + 4'(index)];
