@@ -104,14 +104,15 @@ module irec_lane
   end
 
   // Angular taps
-  // The first tap lies at an offset of 0 to 8, so bit 3 of the offset marks
-  // offset 8 and bit 4 is always 0.
+  // The first tap lies at an offset of 0 to 8 with 8 lanes and of 1 to 7
+  // with 4, so bit 3 of the offset marks offset 8 and bit 4 is always 0.
+  // At 4 lanes the offset 8 input is left out, and with it span entry 11.
   sample_t [3:0] pick;
   sample_t [3:0] tap;
 
   always_comb begin
     for (int index = 0; index < 4; index++) begin
-      if (tap_offset[3]) begin
+      if (LANES == 8 && tap_offset[3]) begin
         pick[index] = span[8 + index];
       end else begin
         pick[index] = span[4'(tap_offset[2:0]) + 4'(index)];
@@ -204,7 +205,6 @@ module irec_lane
     p4_shift          <= shift;
     p4_log2_width     <= log2_width;
     p4_bilinear       <= mode == 7'd2;
-    p4_second_line    <= lane_y != window_segment.line;
     p4_column         <= lane_x[LANE_BITS-1:0];
     p4_phase          <= tap_phase;
     p4_tap_difference <= tap_difference;
@@ -216,6 +216,15 @@ module irec_lane
     p4_weight_left    <= weight_left;
     p4_weight_above   <= weight_above;
     p4_filter_weight  <= filter_weight;
+  end
+
+  // Second line of a paired segment, 8 lanes only
+  if (SEGMENT_LINES == 2) begin : g_second_line
+    always_ff @(posedge p4_clk) begin
+      p4_second_line <= lane_y != window_segment.line;
+    end
+  end else begin : g_one_line
+    assign p4_second_line = 1'b0;
   end
 
   // =============================================================================
