@@ -33,13 +33,15 @@ module irec_left_column
 
   // Writes start on a multiple of four rows, so each row takes one of two
   // samples. No reset: a row is written before any job reads it as available.
+  // Reconstruction writes at most four rows a cycle at 4 lanes, so the
+  // second sample exists only at 8 lanes.
   always_comb begin
     for (int row = 0; row < 128; row++) begin
       row_enable[row] = 1'b0;
       row_next[row]   = write_data[row % 4];
       if (write_valid && write_row[6:2] == 5'(row / 4) && write_mask[row % 4]) begin
         row_enable[row] = 1'b1;
-      end else if (write_valid && write_row[6:2] + 5'd1 == 5'(row / 4) && write_mask[4 + row % 4]) begin
+      end else if (LANES == 8 && write_valid && write_row[6:2] + 5'd1 == 5'(row / 4) && write_mask[4 + row % 4]) begin
         row_enable[row] = 1'b1;
         row_next[row]   = write_data[4 + row % 4];
       end
