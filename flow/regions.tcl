@@ -46,13 +46,12 @@ foreach blockage [$block getBlockages] {
 
 # The centre below the line banks, from the residual banks to the keep-out
 # column, holds one column for each entry of the plan, west to east in its
-# order. The reference file stands between its two readers, the edge
-# statistics and the window network, so that each takes the samples over
-# the full height of the column edge that it shares with the file and no
-# sample crosses another unit. The window's outputs leave east towards the
-# lanes and reconstruction. An entry may be taken out of the plan, and its
-# unit is then placed freely: the edge statistics can go once they read only
-# a few reference samples.
+# order. The window network, the only unit that reads the whole reference
+# file, stands east of it and takes the samples over the full height of the
+# edge that the two columns share. The window's outputs leave east towards
+# the lanes and reconstruction. The edge statistics read only the corner and
+# the two far samples, and take their sums from the reference builder, so
+# they are placed freely next to the lanes that they feed.
 #
 # A strip along the south edge stays outside the regions for the buffers of
 # the register and scan pins there.
@@ -67,13 +66,8 @@ if {$centre_east <= $centre_west || $centre_high <= $centre_low} {
 
 # Column widths follow each unit's cell area over a target density. The
 # window gets a lower one, because its selects fan every reference sample
-# out over many tracks for few cells. Every sample also crosses the
-# reference column towards one of its neighbours, so M4 and M6 there run at
-# about 55% where the outer columns run at 30%. That share stayed the same
-# with the reference file at 45% of its column, because the crossings do not
-# depend on the spacing of the cells, so the file keeps the common density.
+# out over many tracks for few cells.
 set region_plan {
-    edge_stats  u_edge_stats.* 0.45
     reference   u_reference.*  0.45
     window      u_window.*     0.35
 }
