@@ -135,6 +135,11 @@ module irec_reconstruct
   logic     [1:0]          corner_valid_next;
   logic     [1:0][6:0]     corner_index_next;
   sample_t  [1:0]          corner_data_next;
+  logic     [LANES-1:0]    left_mask_held;
+  sample_t  [LANES-1:0]    left_data_held;
+  logic     [QUADS-1:0]    corner_held;
+  logic     [QUADS-1:0][6:0] corner_index_held;
+  sample_t  [QUADS-1:0]    corner_data_held;
 
   // Line buffer queue
   sample_t  [7:0]          bottom_collect;
@@ -373,24 +378,32 @@ module irec_reconstruct
 
   // Left column and corner writes leave a cycle after R. No job reads them
   // sooner: the next job of a CU takes its edges from the staging array, and
-  // a new CU fetches only after writeback_idle.
+  // a new CU fetches only after writeback_idle. Only the samples and corners
+  // that the lanes can write are registered (with 4 lanes samples 0 to 3 and
+  // one corner), and the rest of each port is 0.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       left_write_valid <= 1'b0;
-      corner_valid     <= '0;
+      corner_held      <= '0;
     end else begin
       left_write_valid <= left_valid_next;
-      corner_valid     <= corner_valid_next;
+      corner_held      <= corner_valid_next[QUADS-1:0];
     end
   end
 
   always_ff @(posedge clk) begin
-    left_write_row  <= left_row_next;
-    left_write_mask <= left_mask_next;
-    left_write_data <= left_data_next;
-    corner_index    <= corner_index_next;
-    corner_data     <= corner_data_next;
+    left_write_row    <= left_row_next;
+    left_mask_held    <= left_mask_next[LANES-1:0];
+    left_data_held    <= left_data_next[LANES-1:0];
+    corner_index_held <= corner_index_next[QUADS-1:0];
+    corner_data_held  <= corner_data_next[QUADS-1:0];
   end
+
+  assign left_write_mask = 8'(left_mask_held);
+  assign left_write_data = 80'(left_data_held);
+  assign corner_valid    = 2'(corner_held);
+  assign corner_index    = 14'(corner_index_held);
+  assign corner_data     = 20'(corner_data_held);
 
   // ---------------------------------------------------------------------------
   // Bottom row into the line buffer
