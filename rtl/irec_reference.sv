@@ -122,9 +122,6 @@ module irec_reference
 
   // Next-job buffer and the staged load
   sample_t [31:0]   next_buffer;
-  sample_t [15:0]   next_chunk;
-  logic             next_chunk_valid;
-  logic    [3:0]    next_chunk_index;
   sample_t          next_corner;
   logic             next_corner_known;
   logic    [7:0]    next_count;
@@ -137,8 +134,6 @@ module irec_reference
   logic             load_staged_top;
   logic    [6:0]    load_length;
   sample_t          staged_pad;
-  sample_t          top_fill;
-  sample_t          bottom_fill;
 
   // Gated arrays
   logic    [REF_SIZE-1:0] file_enable;
@@ -388,24 +383,13 @@ module irec_reference
     end
   end
 
-  // The fetched side of a staged job is selected once for all entries.
-  always_comb begin
-    if (request_left_staged) begin
-      next_chunk       = above_chunk;
-      next_chunk_valid = request_staged && above_chunk_valid;
-      next_chunk_index = above_chunk_index;
-    end else begin
-      next_chunk       = left_chunk;
-      next_chunk_valid = request_staged && left_chunk_valid;
-      next_chunk_index = left_chunk_index;
-    end
-  end
-
   always_comb begin
     for (int i = 0; i < 32; i++) begin
       next_enable[i] = 1'b1;
-      if (next_chunk_valid && next_chunk_index == 4'(i / 16)) begin
-        next_data[i] = next_chunk[i % 16];
+      if (request_staged && request_left_staged && above_chunk_valid && above_chunk_index == 4'(i / 16)) begin
+        next_data[i] = above_chunk[i % 16];
+      end else if (request_staged && !request_left_staged && left_chunk_valid && left_chunk_index == 4'(i / 16)) begin
+        next_data[i] = left_chunk[i % 16];
       end else begin
         next_data[i]   = next_pad;
         next_enable[i] = (state == PAD && request_staged && next_padded[i / 4]);
@@ -517,19 +501,16 @@ module irec_reference
   // A staged load is at least four samples long, and the next-job buffer
   // holds 32, so those inputs exist only for the entries they can write.
 
-  // Every entry past the staged or fetched samples takes the side's pad, so
-  // the staged pad and the fetched pad share one input of each entry.
-  assign top_fill    = (reference_load && load_staged_top) ? staged_pad : top_pad;
-  assign bottom_fill = (reference_load && !load_staged_top) ? staged_pad : bottom_pad;
-
   // Top side, entry CORNER + 1 + i
   always_comb begin
     for (int i = 0; i < REF_UPPER; i++) begin
       top_enable[i] = 1'b1;
-      top_next[i]   = top_fill;
+      top_next[i]   = top_pad;
       if (reference_load && load_staged_top) begin
         if (i < 4 || (i < 64 && 7'(i) < load_length)) begin
           top_next[i] = staging_next[i % 64];
+        end else begin
+          top_next[i] = staged_pad;
         end
       end else if (reference_load && i < 32) begin
         top_next[i] = next_buffer[i % 32];
@@ -547,10 +528,12 @@ module irec_reference
   always_comb begin
     for (int i = 0; i < REF_LOWER; i++) begin
       bottom_enable[i] = 1'b1;
-      bottom_next[i]   = bottom_fill;
+      bottom_next[i]   = bottom_pad;
       if (reference_load && !load_staged_top) begin
         if (i < 4 || (i < 64 && 7'(i) < load_length)) begin
           bottom_next[i] = staging_next[i % 64];
+        end else begin
+          bottom_next[i] = staged_pad;
         end
       end else if (reference_load && i < 32) begin
         bottom_next[i] = next_buffer[i % 32];
