@@ -18,11 +18,10 @@ set dbu   [$block getDbUnitsPerMicron]
 # The outline is fixed at RTL freeze, at the size that the outline rule
 # (setup.tcl) gives for the frozen scan netlist. The rule's figure for the
 # netlist read here is printed beside it, and make check-outline fails when
-# the two differ by more than a site or a row. Until the freeze of release
-# 1.1 the outline is a trial size for the area-recovered netlist (release
-# 1.0 was fixed at 259.200 x 207.360 um).
-set die_width  243.000
-set die_height 194.400
+# the two differ by more than a site or a row. Release 1.1's netlist gives
+# 4,630 sites by 741 rows (release 1.0 was fixed at 259.200 x 207.360 um).
+set die_width  250.020
+set die_height 200.070
 
 lassign [netlist_area] cell_area macro_area flop_count
 lassign [outline_rule [expr {$cell_area + $macro_area}]] rule_width rule_height
