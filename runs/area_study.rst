@@ -174,3 +174,148 @@ mainly on the accumulators of E1 costing no more than the 2,500 cells
 allowed for them (two 16-sample sum and moment trees, the staged-write
 accumulator with its position product, the pad products and about 240
 registers).
+
+4 Changes made
+==============
+
+The changes were made in the order of section 3, each with every bench run
+passing and the turnaround lines unchanged. The table gives each change's
+commit and the synthesized cells of the units that it touched, from the
+synthesis after it, against the baseline. Unit counts move by several
+hundred cells between syntheses when other units change (the sequencer read
+6,434 to 8,043 cells with its own RTL unchanged), so the last column is the
+measure that counts.
+
+=====  ============================================  ==============================  ============  ============
+Name   Commits                                       Units                           Baseline      After
+=====  ============================================  ==============================  ============  ============
+E1     a6030ad, 1ca1d21, 858c378                     ``u_edge_stats``, new sums in   18,229 and    5,298 and
+E2     e42471f                                       ``u_reference``                 16,824        18,959
+E3     9039753
+R1,    a52b9a2, ef8f857                              ``u_reference`` without the     16,824        13,899
+R2                                                   sums
+L1     2ca8838                                       ``u_left_column``               4,900         4,469
+L2     3e9e40e                                       ``u_left_column``               4,469         2,854
+W1     aaf5472, b3a316b, 3e7d248                     ``u_window``, lanes, top        20,320        16,700
+S1     9df3091                                       ``u_sequencer``                 7,919         6,476
+D1     none                                          ``u_residual``                  6,951         7,222
+=====  ============================================  ==============================  ============  ============
+
+The running sums (``rtl/irec_edge_sums.sv``, inside the reference builder)
+cost 5,350 cells, twice the 2,500 allowed for them. Each side's chunk of 16
+samples is first copied, cleared past the side's limit, and its sum and
+moment are formed as two halves of eight in the next cycle, because the
+line buffer's chunk select leaves no time for the adder tree in the cycle
+that returns the chunk. The pad products and the staged accumulator make up
+the rest. E1, E2 and E3 together saved 7,600 cells against the 10,800
+estimated.
+
+The window network and the left column more than made up for it. The window
+now captures the whole reference file as its region, so the span start is an
+index into the file and the 2:1 base select in front of its 1,360 region
+registers is gone. The region is kept inverted, because the file's
+flip-flops have only an inverted output, and the 800 inverters that fed it
+at the top level went too. The left column lost its second write input at 4
+lanes (L2, 1,615 cells, twice the estimate). The residual unit's drain
+selection (D1) was studied and left as it is, because no cheaper form was
+found that keeps its queue depths.
+
+A shared pad input for every reference file entry (ffe5fc8) was tried and
+taken back (4b578e4): it put a select in front of each entry, whose write
+became the worst path of the synthesis estimate at -199.3 ps, and the block
+synthesized to 73,597 cells with it.
+
+5 Result at the freeze
+======================
+
+The RTL of 4b578e4 synthesizes to 72,087 cells at 4 lanes, 17,406 fewer
+than the baseline and 913 under the target of 73,000. The table compares
+the units (``build/flow/synth/cells_by_unit.txt``).
+
+=========================  ========  ========  ==========
+Unit                       Baseline  4b578e4   Area (um2)
+=========================  ========  ========  ==========
+``u_edge_stats``           18,229    5,564     709.3
+``u_reference``            16,824    19,151    2,940.7
+``u_window``               9,198     6,849     1,276.0
+``g_lane`` (4 copies)      8,700     8,170     1,064.6
+``u_sequencer``            7,919     6,514     1,024.7
+``u_residual``             6,951     7,222     1,460.0
+``u_reconstruct``          5,403     5,317     1,190.0
+``u_left_column``          4,900     2,844     603.8
+``u_line_buffer``          3,809     3,759     771.6
+top level                  2,422     1,531     126.0
+``u_sample_buffer``        1,369     1,370     226.9
+others                     3,769     3,796     9,506.6
+total                      89,493    72,087    21,898.9
+=========================  ========  ========  ==========
+
+In ``u_reference`` the running sums hold 742 registers and 4,608 cells of
+logic, the reference file's write port 5,455 (7,516 at the baseline), the
+corner store's 1,000 (1,800) and the next-job buffer's 614 (696).
+
+The synthesis estimate of 4b578e4 has a worst slack of -193.5 ps and a
+total of -70.6 ns with ideal clocks and wires by fan-out, against -169.3 ps
+and -61.6 ns at the baseline. The worst 16 endpoints are the line buffer's
+write queue, fed by one adder that drives 16 entries unbuffered (-135.1 ps
+at the baseline, with its RTL unchanged), then the staged-write terms of the
+running sums (-168.3 ps) and the lanes' P5 totals (-161.5 ps). The edge
+statistics no longer appear among the 20 worst. Synthesis's own estimate of
+the layout meets the clock with 4 ps to spare, against 6 ps at the baseline.
+
+5.1 Lane count
+--------------
+
+The same RTL was synthesized once at 8 lanes (``LANES`` = 8 in a copy of
+the package). By the specification's sizing rule the lane count is the one
+whose count comes nearer to 50,000.
+
+=======  ========  =====================
+Lanes    Cells     Distance from 50,000
+=======  ========  =====================
+4        72,087    22,087
+8        LANES8    LANES8D
+=======  ========  =====================
+
+``LANES`` therefore stays 4, and every bench run passes at it.
+
+6 Turnaround and throughput
+===========================
+
+The testbench was run on the release RTL with the new directed case
+``turnaround_kinds`` as the workload's worst-case setting, and again on
+4b578e4 (``tests/run_bench.sh``, every run passing both times). The case
+holds the job changes of ``turnaround`` and 4x4 jobs of 16x4 and 4x16 CUs
+in quarter and asymmetric splits, in which every angular mode, by rows and
+by columns, comes before and after each of DC, plane and bilinear. The
+table gives the counts on R by kind of job change over all runs. Every
+figure is the same before and after.
+
+=============================  ===========  ===========
+Kind of job change             Release RTL  4b578e4
+=============================  ===========  ===========
+within a CU, angular           8 to 10      8 to 10
+angular to DC, plane or        8 to 10      8 to 10
+bilinear, both directions
+DC, plane or bilinear to       8 to 10      8 to 10
+angular, both directions
+CU to CU                       from 17      from 17
+picture to picture             from 15      from 15
+=============================  ===========  ===========
+
+The workload figures are also unchanged: ``turnaround_cycles`` 10,
+``cu32_cycles`` 255, ``dt16_cycles`` 91 and ``workload_samples_per_cycle``
+2.624, above the 1.77 samples per cycle that one core needs for 8K at 60
+pictures per second.
+
+7 Outline
+=========
+
+The floorplan computes the outline rule from the scan netlist: every
+flip-flop at the area of its scan twin, plus the SRAMs, over 47%, at 1.25:1,
+rounded up to whole sites (0.054 um) and rows (0.270 um). For 4b578e4 it
+gives 13,668.2 um2 of cells and 9,831.4 um2 of SRAMs, so the outline of
+release 1.1 is 250.020 x 200.070 um (4,630 sites by 741 rows, 50,021.5 um2),
+7% smaller than release 1.0's 259.200 x 207.360 um. The cell area falls
+less than the count (11% against 19%), because the cells removed were
+mostly small gates, while the window's region gained 590 flip-flops.
