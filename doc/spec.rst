@@ -24,8 +24,9 @@ take precedence over this one where they overlap.
 1.1 Main figures
 ----------------
 
-The figures that define the block are listed below. The outline is an
-estimate until RTL freeze.
+The figures that define the block are listed below. Figures that changed
+between the releases are given for release 1.1, with release 1.0 beside
+them.
 
 =================================  ============================================
 Parameter                          Value
@@ -39,9 +40,11 @@ Stream widths                      descriptors 64 bits, residuals 128 bits
                                    (8 per beat), samples 96 bits (8 per beat
                                    and a tag)
 SRAMs                              7 x ``fakeram_256x128``
-Cells                              about 50,000 placed in the plan, 87,805
-                                   synthesized at 4 lanes (section 4.1)
-Outline                            follows the netlist until RTL freeze
+Cells                              about 50,000 placed in the plan. 72,087
+                                   synthesized at 4 lanes in release 1.1,
+                                   89,486 in release 1.0 (section 4.1)
+Outline                            250.020 x 200.070 um in release 1.1,
+                                   259.200 x 207.360 um in release 1.0
                                    (section 12.1)
 =================================  ============================================
 
@@ -80,6 +83,11 @@ because a lane count that does not divide 8 would need a repacking stage, and
 because a line would not divide into whole segments (with 6 lanes a 32x32 CU
 takes 192 cycles against the scaled 171). Figures that depend on the lane
 count are given for 4 lanes, with the 8-lane value beside them.
+
+Release 1.1 keeps 4 lanes. Its area recovery leaves out at 4 lanes the
+logic that only 8 lanes use, such as the second line of a paired segment
+(package constant ``SEGMENT_LINES``, 2 at 8 lanes and 1 at 4), and every
+such change is written for both values.
 
 1.3 Scope
 ---------
@@ -129,8 +137,11 @@ phase of its own. With the computation directions of the Luma Intra
 Prediction chapter every tap of a segment lies within ``LANES`` + 3
 consecutive entries, which is 7 at 4 lanes and 11 at 8. The span is placed
 from lane 0 alone and is ``LANES`` + 4 entries wide, 8 at 4 lanes and 12 at 8
-(section 4.5 of that chapter). The edge statistics unit computes the DC value and the plane
-and bilinear parameters from the aligned edge samples.
+(section 4.5 of that chapter). The edge statistics unit computes the DC
+value and the plane and bilinear parameters. It takes the sum and first
+moment of each side from the reference builder, which forms them while it
+writes the file (section 8.2), and reads only the corner and the two far
+samples from the file itself.
 
 Each lane performs 32-phase 4-tap angular interpolation, DC, plane and
 bilinear prediction, followed by the intra prediction filter (IPF). The
@@ -258,36 +269,68 @@ Module                                             Function                     
 ``irec_line_buffer``                               above-row reads, bottom-row read-modify-write       2,500
 ``irec_left_column``                               128 x 10-bit right-edge samples                     2,500
 ``irec_reference``                                 padding, corner store, reference file, staging     11,000
-                                                   array
+                                                   array, next-job buffer
+``irec_edge_sums``                                 side sums and first moments of the job, formed as  none
+                                                   the file is written (inside ``irec_reference``)
 ``irec_window``                                    span, taps and phases, aligned edge samples        10,000
 ``irec_edge_stats``                                DC sum and divide, plane and bilinear parameters    2,500
 ``irec_lane`` (x ``LANES``)                        angular, DC, plane, bilinear, IPF                  13,000
 ``irec_reconstruct``                               add and clip, register R, write-back, output        4,500
                                                    transpose, tags, turnaround monitor
 ``irec_registers``, ``irec_register_port``         register bank and handshake front end               1,500
+``irec_skid_buffer``                               two-entry skid buffer of a stream port              none
 ``irec_sram``, ``irec_clock_gate``, ``irec_sync``  wrappers of the SRAM, the clock gate and the            0
                                                    two-flop synchronizer
 =================================================  =================================================  ======
 
 The estimates add up to about 58,000 cells. The trial syntheses of RTL
-commit fc7cc05 at both lane counts (``runs/synth_first.rst`` and
-``runs/synth_lanes4.rst``) gave the counts below for the units that change
-with the lane count. The other units differ by less than 2% between the two.
+commit fc7cc05 gave 109,788 cells at 8 lanes and 87,805 at 4
+(``runs/synth_first.rst`` and ``runs/synth_lanes4.rst``). Release 1.0 was
+signed off at 4 lanes with 89,486 synthesized and 103,335 placed cells,
+1.8 times the plan. The lanes held less than a tenth of them, and most of
+the rest was logic that a job uses in only a few of its cycles.
 
-=======================  ============  ============
-Unit                     8 lanes       4 lanes
-=======================  ============  ============
-``irec_lane`` (all)      29,580        14,330
-``irec_window``          10,870        8,928
-``irec_residual``        7,429         3,681
-``irec_reconstruct``     7,509         6,917
-all units                109,788       87,805
-=======================  ============  ============
+Release 1.1 recovers that area at the same function, cycles and
+turnaround, against a target of at most 73,000 synthesized cells at 4
+lanes. Its RTL (commit 4b578e4) synthesizes to 72,087 cells. The next table
+compares the two releases by instance (``runs/area_study.rst``). The
+release 1.0 column is a later synthesis of commit 0d949b8 with the same
+script, which gives 89,493 cells, because unit counts move by up to about
+3% between syntheses of the same RTL.
 
-Neither total is near the planned 50,000, because the reference builder
-(about 17,000 cells) and the edge statistics (about 12,800) do not shrink
-with the lane count. Both totals are below the ceiling of 100,000 cells,
-twice the plan.
+=========================  =============================  ===========  ===========
+Instance                   Change in release 1.1          Release 1.0  Release 1.1
+=========================  =============================  ===========  ===========
+``u_edge_stats``           sums from the reference        18,229       5,564
+                           builder, second-line terms at
+                           8 lanes only
+``u_reference``            running sums added (about      16,824       19,151
+                           5,350 cells), write inputs
+                           that never write removed
+``u_window``               whole file as the region       9,198        6,849
+``g_lane`` (4 copies)      second-line and offset-8       8,700        8,170
+                           inputs at 8 lanes only
+``u_sequencer``            coded map by rows and columns  7,919        6,514
+``u_residual``             none                           6,951        7,222
+``u_reconstruct``          left column and corner writes  5,403        5,317
+                           registered only where made
+``u_left_column``          banked read, second write      4,900        2,844
+                           sample at 8 lanes only
+``u_line_buffer``          none                           3,809        3,759
+top level                  none                           2,422        1,531
+``u_sample_buffer``        none                           1,369        1,370
+others                     none                           3,769        3,796
+total                                                     89,493       72,087
+=========================  =============================  ===========  ===========
+
+"Others" holds the SRAM wrappers with their input registers, the descriptor
+and residual skid buffers and the register port. The top level lost the
+inverters that fed the window's region, which now captures the file's
+inverted outputs. The reference builder is the one unit that grew, because
+it now holds the running sums. The total is still above the planned 50,000,
+because the reference builder, the window network and the edge statistics
+do not shrink with the lane count. Both releases are below the ceiling of
+100,000 cells, twice the plan.
 
 4.2 Pipeline
 ------------
@@ -299,6 +342,36 @@ reference file. The prediction pipeline never stalls. The sequencer issues a
 segment only when the output buffer has room for every segment in flight and
 the residual segment for it is already buffered, so the loop needs no stall
 signal.
+
+The edge statistics run in P1 to P4 of DC, plane and bilinear segments, as
+the table shows. A line's base and step leave P4 for the lanes, which
+evaluate the surface in P5 and P6.
+
+=====  ====================================================================
+Stage  Edge statistics
+=====  ====================================================================
+P1     corner and far samples (``above[W-1]``, ``left[H-1]``) read from the
+       reference file while the segment is in the issue register
+P2     side sums and first moments of the job, from the reference builder,
+       turned into moments about each side's center; DC sum with its
+       rounding term; 4096 / (W + H); bilinear corner weight; bilinear row
+       terms
+P3     DC value; plane slopes, each one product by the constant of its
+       size; bilinear twist and line constants; plane origin
+P4     base and step of each line of the segment
+=====  ====================================================================
+
+The row terms of P2 to P4 are formed for ``SEGMENT_LINES`` lines, because
+only a paired segment at 8 lanes holds a second line. At 4 lanes the second
+line of the base and step ports repeats the first.
+
+The reference builder forms the sums while it writes the reference file
+(section 8.2) and loads them into a job register set in the cycle after the
+file's last write. That is stage E of a job whose edges were staged, or the
+pad cycle of a job that fetches both sides. The load is at the latest on
+the clock edge that moves the job's first segment from the issue register
+into P1, so that segment and every later one read the complete sums, and no
+stage of the loop waits for them.
 
 5 Turnaround loop
 =================
@@ -316,8 +389,9 @@ Cycle  Register contents
 =====  ======================================================================
 0      R holds the last segment of job *k*, and stage E loads the staged
        edges and that segment's own edges into the reference file
-1      the reference file holds the new edges, and the issue register holds
-       the first segment of job *k* + 1
+1      the reference file holds the new edges, the issue register holds
+       the first segment of job *k* + 1, and the reference builder loads
+       the sums of job *k* + 1
 2-7    P1 to P6, with the prediction register holding the segment in cycle 7
 8      R holds the first segment of job *k* + 1
 =====  ======================================================================
@@ -347,6 +421,11 @@ write-back of its own edges must not overwrite them. The edges that the next
 job needs are gathered in the staging array while the job runs. Stage E loads
 them into the reference file, together with the edges of the last segment
 straight from R, on the same clock edge that loads the issue register.
+
+The sums of the staged side are gathered from the same writes, so they are
+ready one cycle after stage E, with no pass over the file. The other side of
+the next job is fetched into the next-job buffer while the job runs, and its
+sums are formed as its chunks arrive (section 8.2).
 
 5.3 Throughput that follows
 ---------------------------
@@ -464,6 +543,11 @@ on the same diagonal. Units on one diagonal are decoded from top-left to
 bottom-right, so the newest entry on a CU's diagonal is its corner whenever
 the corner is available.
 
+Reconstruction writes the corners one cycle after R. A segment completes at
+most one 4x4 unit for every four lanes, so the store has one write port at 4
+lanes and a second one only at 8. Reconstruction registers only the corner
+writes that the lanes can make, and the unused port is tied off.
+
 The store is loaded at each CTU start from three sources, listed below.
 
 ============  ===================  ===========================================
@@ -479,6 +563,9 @@ Entries       Units                Source
 
 8 Reference file and staging array
 ==================================
+
+8.1 Reference file
+------------------
 
 The reference file holds 195 samples of 10 bits as one line, the left column
 and below-left samples in reverse order, the corner, and the above and
@@ -497,14 +584,108 @@ along it. The modes that use both sides reach at most sample 64 with their
 taps, and the window span starts one entry below that. An earlier layout held
 128 lower samples and 7 repeats of the last upper sample, 264 entries.
 Synthesis removed the registers of the 63 entries that nothing read (0 to 61
-and 263), and their clock gates stayed without a load. The derivation and the model run that confirms it are
-in the Luma Intra Prediction chapter, sections 3.4 and 3.5.
+and 263), and their clock gates stayed without a load. The derivation and
+the model run that confirms it are in the Luma Intra Prediction chapter,
+sections 3.4 and 3.5.
+
+A job that starts a CU fetches both sides straight into the file, in chunks
+of 16 samples from the line buffer and the left column, and pads every
+position past the fetched samples in a last cycle. The pad value is the last
+fetched sample of the side, or 512 when none was fetched. A later job of a
+CU is loaded in one cycle by stage E, its staged side from the staging array
+and its other side from the next-job buffer (section 8.3). Each entry has
+only the write inputs that can write it, as the table shows for the entries
+of one side.
+
+=================  ===================  ======================================
+Input              Entries of a side    Writes
+=================  ===================  ======================================
+fetched chunk      every entry          a job that fetches both sides, as the
+                                        chunks return
+pad                every entry          the same job, in its pad cycle, past
+                                        the fetched samples
+staging array      0 to 63              stage E, on the staged side
+staged pad         4 and up             stage E, on the staged side past the
+                                        job's size (a job is at least 4 long)
+next-job buffer    0 to 31              stage E, on the fetched side (it holds
+                                        32 samples)
+=================  ===================  ======================================
+
+The file is read in the issue register, while the segment's job holds it
+stable. The window network captures all 195 entries as its region in P1 for
+every angular segment of a mode that reads one side or both (3 to 11, 13 to
+23 and 25 to 32), and selects the span from the region in P2 by a shift,
+so the span start is an index into the file. The region registers hold the
+samples inverted, because the file's flip-flops drive only an inverted
+output. The window network also reads the edge samples of the segment's
+positions and lines, and the edge statistics read the corner and the two
+far samples (section 4.2).
+
+8.2 Edge sums
+-------------
+
+The DC, plane and bilinear parameters need, for each side, the sum *S* of
+its samples at positions 1 to *N* and the first moment *M1*, the sum of
+each sample times its position, where *N* is the job's width for the above
+side and its height for the left side. The reference builder forms both in
+``irec_edge_sums`` while it writes the file, for the sides in picture
+orientation, because DC, plane and bilinear jobs are computed by rows. The
+corner is not included, and the edge statistics add it.
+
+A fetched side is summed as its chunks return. Each chunk is first copied,
+with the positions past *N* or past the fetched samples cleared, because
+the chunk select behind the line buffer leaves no time for an adder tree in
+the cycle that returns it. In the next cycle the copy's sum and moment are
+formed as two halves of eight samples with weights 1 to 8. The accumulator
+adds them with the offset of the second half (8) and of the chunk (16 *c*
+for chunk *c*). In the pad cycle it adds the padded positions, which all
+hold the pad value *p*: with *a* fetched and *b* = *N* / 4 units of four
+positions, their sum is 4 (*b* - *a*) *p* and their moment 2 (4 (*b*\
+:sup:`2` - *a*\ :sup:`2`) + *b* - *a*) *p*. The chunk terms and the pad
+term share one register, which is free because the last chunk's term is
+taken at least one cycle before the pad cycle.
+
+A staged side is summed from the stage writes of R, which carry at most
+``LANES`` samples. Sample *k* of a write at index *i* is position *i* + *k*
++ 1. The sum and moment of each write about its own index are registered,
+and in the next cycle the accumulator adds them with the index times the
+write's sum. The accumulator restarts at the job's first stage write, which
+reconstruction marks with ``stage_first``.
+
+The job's sums are loaded into one register set in the cycle after the
+file's last write (section 4.2), from the fetched or the staged accumulator
+of each side, and they hold for every segment of the job. The sums have 16
+bits and the moments 22, enough for 64 samples of 1023 (65,472 and
+2,127,840).
+
+8.3 Staging array and next-job buffer
+-------------------------------------
 
 The staging array collects the next job's edge samples while the current job
-runs, and stage E loads them into the reference file in one cycle.
+runs, and stage E loads them into the reference file in one cycle. It has
+64 entries. A stage write starts at a multiple of four entries, so entry *i*
+takes sample *i* mod 4 of a write. Only at 8 lanes can a write hold eight
+samples, and then it starts at a multiple of eight, so only the entries of
+odd units of four have a second input, for sample 4 + *i* mod 4.
+
+The next-job buffer holds the fetched side of the next job, 32 samples at
+most, because a later job of a CU is a quarter of it, at most 16 samples
+across, and its fetched side has at most twice that.
+
+8.4 Left column
+---------------
 
 The left column is a flop array of 128 x 10 bits in ``irec_left_column``,
-holding the newest right-edge sample of every row of the CTU row.
+holding the newest right-edge sample of every row of the CTU row. A read
+returns 16 rows from any multiple of four, one cycle later, and rows past
+127 read 0. The rows are held in four banks by unit of four rows modulo 4,
+so the four units of a read lie in different banks. Each bank selects one
+unit, and a rotation by the first unit puts the four in order.
+
+Reconstruction writes the right edge of a line one cycle after R. A write
+starts at a multiple of four rows and covers one unit of four rows at 4
+lanes, or two at 8, so each row has a second write input only at 8 lanes.
+Reconstruction registers only the samples that the lanes can write.
 
 9 Clock gating
 ==============
@@ -638,28 +819,36 @@ channels beside the macros.
 
 The outline is a rectangle of about 1.25:1 with its long side west to east.
 Its area is set at 47% utilization from the cell area of the scan netlist and
-the SRAM area, and it is fixed at RTL freeze. The table derives it from the
-plan's cell area. The trial synthesis at 4 lanes gives about 252 x 202 um by
-the same rule (``runs/synth_lanes4.rst``).
+the SRAM area, and it is fixed at the RTL freeze of each release. The table
+derives the outline of release 1.1 from the scan netlist of commit 4b578e4,
+with release 1.0's outline, fixed from the scan netlist of its RTL freeze
+(commit 02568d9), beside it. The plan's estimate of 7,700 um2 of cells
+gave 216.0 x 172.8 um by the same rule.
 
-=============================================  ===========================
-Item                                           Value
-=============================================  ===========================
-Standard cells, scan netlist (estimate)        7,700 um2
-SRAMs, 7 x 16.72 x 84 um                       9,832 um2
-Total                                          17,532 um2
-Outline at 47%                                 37,300 um2
-Height, from a 1.25:1 ratio                    172.7 um
-Outline on the placement grid                  216.0 x 172.8 um
-                                               (4,000 sites by 640 rows)
-Keep-out, one fifth of the height              34.56 x 34.56 um
-                                               (640 sites by 128 rows)
-=============================================  ===========================
+=============================================  ======================  ======================
+Item                                           Release 1.1             Release 1.0
+=============================================  ======================  ======================
+Standard cells, scan netlist                   13,668.2 um2            15,429 um2
+SRAMs, 7 x 16.72 x 84 um                       9,831.4 um2             9,831 um2
+Total                                          23,499.6 um2            25,260 um2
+Area at 47%                                    49,999.1 um2            53,745 um2
+Width and height at 1.25:1                     250.00 x 200.00 um      259.19 x 207.35 um
+Outline on the placement grid                  250.020 x 200.070 um    259.200 x 207.360 um
+                                               (4,630 sites by 741     (4,800 sites by 768
+                                               rows)                   rows)
+Outline area                                   50,021.5 um2            53,748 um2
+Keep-out, one fifth of the height, rounded     40.014 x 40.230 um      41.526 x 41.580 um
+up to whole sites and rows                     (741 sites by 149       (769 sites by 154
+                                               rows)                   rows)
+=============================================  ======================  ======================
 
-The utilization is counted over the whole outline, keep-out included. Over
-the area outside the keep-out it is 48.5%. The SRAMs take 26% of the outline.
-Until RTL freeze the outline follows each new netlist, and the run records
-give the outline of every run.
+The utilization is counted over the whole outline, keep-out included, and is
+47.0% for both releases. Over the area outside the keep-out it is 48.5%.
+The SRAMs take 19.7% of the outline of release 1.1. The sign-off's
+die-area limit is still release 1.0's ceiling of 53,748.5 um2, which the
+outline of release 1.1 meets with room to spare. It becomes a narrow window
+around 50,021.5 um2 at release 1.1, after the first full pass on the new
+outline and before timing closure starts.
 
 The layout scripts compute this rule from the netlist that they read, with
 every plain flip-flop at the area of its scan twin and both sides rounded up
@@ -703,9 +892,10 @@ sit at the south edge east of the residual banks.
 12.4 Macros
 -----------
 
-An SRAM is 84 um tall and the outline about 173 um, so two SRAMs with halos
-do not fit stacked in one column. The macros therefore stand in two rows,
-with no two in one column, as the table shows. Within a row they are mirrored
+An SRAM is 84 um tall, so two SRAMs with halos need about 172 um, which the
+plan's outline (172.8 um tall) could not hold in one column. The macros
+therefore stand in two rows, with no two in one column, as the table shows.
+Both releases keep this arrangement on their taller outlines. Within a row they are mirrored
 in pairs, so that the pin edges of a pair face one shared channel that holds
 the pin access, the registers next to the macros and the hold buffers. The
 backs of neighboring pairs abut. The widths are estimates with channels of
@@ -995,7 +1185,11 @@ Control logic                   19 of 20    19 of 20    14 of 20
 Each survivor was traced through the RTL. None changes an output that a
 test can observe at 4 lanes, so none has a new test, and each is listed
 below with its reason. Sign-off's proof left them undecided within its time
-limit, and they stay survivors in its figures.
+limit, and they stay survivors in its figures. The draws and line numbers
+are those of the RTL of release 1.0, and the draw on the RTL of release 1.1
+is not recorded here. In release 1.1 the second-line terms of the edge
+statistics exist only at 8 lanes, so the first survivor has no counterpart
+at 4 lanes.
 
 =====================  ====  =================================  ============================================
 Module                 Line  Change                             Why no test reaches it
