@@ -26,10 +26,14 @@ Module                     Contents
                            ``u_line_bank0`` to ``2``
 ``irec_left_column``       128 x 10-bit right-edge samples for each CTU row
 ``irec_reference``         padding, corner store, 195-entry reference file,
-                           staging array
+                           staging array, next-job buffer
+``irec_edge_sums``         side sums and first moments of the job, formed as
+                           the reference file is written (instance
+                           ``u_edge_sums`` of ``irec_reference``)
 ``irec_window``            reference span and aligned edge samples per
                            segment
 ``irec_edge_stats``        DC sum and divide, plane and bilinear parameters
+                           from the side sums and the corner and far samples
 ``irec_lane``              one predictor lane: angular, DC, plane, bilinear,
                            IPF
 ``irec_reconstruct``       residual add and clip, reconstruction register R,
@@ -37,6 +41,7 @@ Module                     Contents
                            monitor
 ``irec_registers``         register bank in ``clk``
 ``irec_register_port``     handshake front end in ``reg_clk``
+``irec_skid_buffer``       two-entry skid buffer of a stream port
 ``irec_sram``              wrapper of ``fakeram_256x128``
 ``irec_clock_gate``        wrapper of the integrated clock gate
 ``irec_sync``              two-flop synchronizer
@@ -197,7 +202,100 @@ Signal                     Dir      Meaning
 A read returns every write taken before it. The write queue holds at least 16
 writes.
 
-4.5 Register events
+4.5 Edge write-back
+-------------------
+
+``irec_reconstruct`` writes the edges of every segment in R to three places:
+the next job's edges to the staging array of ``irec_reference``, the right
+edge of every row to ``irec_left_column``, and the bottom-right sample of
+every completed 4x4 unit to the corner store. The stage write leaves in the
+cycle that R holds the segment, so that stage E can take the last segment's
+edges straight from R. The left column and corner writes leave one cycle
+later. No job reads them sooner, because the next job of a CU takes its
+edges from the staging array, and a new CU fetches only after every write of
+the CU before has left. In the table, lc stands for ``irec_left_column``.
+
+=========================  =======  ===========================================
+Signal                     Dir      Meaning
+=========================  =======  ===========================================
+``stage_valid``            rec>ref  a write into the staging array
+``stage_first``            rec>ref  the job's first stage write, which
+                                    restarts the sums of the staged side
+``stage_index``            rec>ref  first staging entry, a multiple of 4
+                                    (0 to 60)
+``stage_mask``             rec>ref  bit *k*: sample *k* goes to entry
+                                    ``stage_index`` + *k*; bits 4 to 7 only at
+                                    8 lanes, with ``stage_index`` a multiple
+                                    of 8
+``stage_data``             rec>ref  8 samples
+``corner_valid``           rec>ref  bit *q*: a corner write from the lanes of
+                                    quad *q*; bit 1 is 0 at 4 lanes
+``corner_index``           rec>ref  corner store entry of each write, 0 to 64
+``corner_data``            rec>ref  bottom-right sample of each unit
+``left_write_valid``       rec>lc   a write into the left column
+``left_write_row``         rec>lc   first row, a multiple of 4
+``left_write_mask``        rec>lc   bit *k*: sample *k* goes to row
+                                    ``left_write_row`` + *k*; bits 4 to 7 are
+                                    0 at 4 lanes
+``left_write_data``        rec>lc   8 samples; samples 4 to 7 are 0 at 4
+                                    lanes
+=========================  =======  ===========================================
+
+A job writes its stage samples in computation order. For a job whose lines
+end on the edge (the right edge of a job by rows, the bottom edge of a job
+by columns) every line end writes one sample, or two at 8 lanes when two
+lines share a segment, and ``stage_first`` marks line 0. For a job whose last
+line is the edge, every segment of that line writes ``LANES`` samples, and
+``stage_first`` marks segment 0.
+
+4.6 Left column reads
+---------------------
+
+``irec_reference`` reads 16 rows of the left column in one request, from a
+row that is a multiple of 4. The data is registered in ``irec_left_column``
+and arrives in the next cycle. Rows past 127 read 0.
+
+=========================  =======  ===========================================
+Signal                     Dir      Meaning
+=========================  =======  ===========================================
+``left_read_row``          ref>lc   first row, a multiple of 4
+``left_read_data``         lc>ref   rows ``left_read_row`` to
+                                    ``left_read_row`` + 15, one cycle later
+=========================  =======  ===========================================
+
+4.7 Reference file and side sums
+--------------------------------
+
+``irec_reference`` drives the reference file to ``irec_window`` and
+``irec_edge_stats``, and the side sums of the job to ``irec_edge_stats``.
+The sums are loaded in the cycle after the file's last write for the job,
+which is stage E for a job with a staged side, or the pad cycle of a job
+that fetches both sides. They are read in P1 of every DC, plane and
+bilinear segment and hold until the next job's load, which comes after the
+job's last segment has left P1. In the table, win and es stand for
+``irec_window`` and ``irec_edge_stats``.
+
+=========================  =======  ===========================================
+Signal                     Dir      Meaning
+=========================  =======  ===========================================
+``reference_file``         ref>win  195 samples, stable from a job's first
+                                    segment in the issue register to its
+                                    last; also read by ``irec_edge_stats``
+``above_sum``              ref>es   sum of ``above[0]`` to ``above[W-1]``,
+                                    16 bits
+``above_moment``           ref>es   sum of (*j* + 1) ``above[j]`` for *j* = 0
+                                    to W-1, 22 bits
+``left_sum``               ref>es   sum of ``left[0]`` to ``left[H-1]``,
+                                    16 bits
+``left_moment``            ref>es   sum of (*j* + 1) ``left[j]`` for *j* = 0
+                                    to H-1, 22 bits
+=========================  =======  ===========================================
+
+The sums are in picture orientation, with the padded samples of the file
+included and the corner left out. ``irec_edge_stats`` adds the corner where
+plane needs it (Luma Intra Prediction, section 6).
+
+4.8 Register events
 -------------------
 
 The core reports to ``irec_registers`` with one-cycle pulses and a few
@@ -233,3 +331,53 @@ read leaves the file (Luma Intra Prediction, sections 3.4 and 3.5). For a job co
 file is written with left and above exchanged (Luma Intra Prediction,
 section 3.4), so the prediction pipeline sees the same layout for both
 directions.
+
+6 Edge sums
+===========
+
+``irec_edge_sums`` is instantiated in ``irec_reference`` as ``u_edge_sums``.
+It follows the fetch, the returned chunks and the stage writes, and holds
+the side sums of the current job (section 4.7). Its inputs are listed
+below. The stage inputs are the ports of section 4.5.
+
+=========================  ===================================================
+Input                      Meaning
+=========================  ===================================================
+``fetch_start``            a fetch is taken; clears the fetched sums and
+                           takes the job's sizes
+``fetch_log2_width``,      log2 of the job's width and height, which limit
+``fetch_log2_height``      the above and left sums
+``fetch_setup``            the cycle after the fetch is taken; the counts are
+                           valid and set the limits and the pad terms
+``fetch_pad``              the fetch's last cycle, in which the padded
+                           positions are added
+``fetch_staged``           the job has a staged side
+``fetch_left_staged``      the staged side is the left side
+``above_count``,           samples fetched on each side, a multiple of 4
+``left_count``
+``above_last``,            last fetched sample of each side, the pad value
+``left_last``              (512 when nothing was fetched)
+``above_chunk_valid``,     a returned chunk of 16 samples, its index and its
+``above_chunk_index``,     samples, for the above side
+``above_chunk``
+``left_chunk_valid``,      the same for the left side
+``left_chunk_index``,
+``left_chunk``
+``stage_valid``,           stage writes from reconstruction
+``stage_first``,
+``stage_index``,
+``stage_mask``,
+``stage_data``
+``reference_load``         stage E; the sums are loaded one cycle later from
+                           the staged side and the fetched side
+=========================  ===================================================
+
+A returned chunk is added three cycles after it arrives: it is copied with
+the positions past the limit cleared, its two halves are summed, and the
+accumulator adds them. A stage write is added two cycles after R. A fetch
+that pads in cycle *p* gives its sums to a job that fetches both sides on
+the clock edge that ends cycle *p* + 1. A job with a staged side gets its
+sums on the clock edge that ends the cycle after stage E. The sequencer
+offers the next fetch no sooner than that cycle, so the clear of the
+fetched sums can fall on the same edge as that load, which takes the values
+from before the clear.
