@@ -416,6 +416,22 @@ Size       mult  shift
 64         23    19
 =========  ====  =====
 
+The block computes the gradients from moments about the center of each
+side. Every position j = 0..W of the above side, the corner included,
+appears in Gx with the weight j - w, so
+
+    Gx = M1 - w M0, with M1 = sum over j = 1..W of j e(j) and
+    M0 = sum over j = 0..W of e(j)
+
+and Gy is the same on the left side with e(-j) and h. M1 and the sum of
+e(1) to e(W) are formed as the edges are written, and the corner is added
+to M0 in the edge statistics. Because every shift is at least 6, the
+factor 32 can be taken out of the rounding:
+
+    b = (Gx mult(iW) + 2^(shift(iW)-6)) >> (shift(iW) - 5)
+
+which leaves one product by a constant of at most 5 bits for each size.
+
 7 Bilinear
 ==========
 
