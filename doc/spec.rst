@@ -352,12 +352,12 @@ Stage  Edge statistics
 =====  ====================================================================
 P1     corner and far samples (``above[W-1]``, ``left[H-1]``) read from the
        reference file while the segment is in the issue register
-P2     side sums and first moments of the job, from the reference builder,
-       turned into moments about each side's center; DC sum with its
-       rounding term; 4096 / (W + H); bilinear corner weight; bilinear row
-       terms
-P3     DC value; plane slopes, each one product by the constant of its
-       size; bilinear twist and line constants; plane origin
+P2     moments about each side's center, formed from the side sums and
+       first moments that the reference builder holds for the job, the DC
+       sum with its rounding term, 4096 / (W + H), the bilinear corner
+       weight and the bilinear row terms
+P3     DC value, plane slopes (each one product by the constant of its
+       size), bilinear twist and line constants, plane origin
 P4     base and step of each line of the segment
 =====  ====================================================================
 

@@ -224,20 +224,20 @@ Signal                     Dir      Meaning
 ``stage_index``            rec>ref  first staging entry, a multiple of 4
                                     (0 to 60)
 ``stage_mask``             rec>ref  bit *k*: sample *k* goes to entry
-                                    ``stage_index`` + *k*; bits 4 to 7 only at
-                                    8 lanes, with ``stage_index`` a multiple
-                                    of 8
+                                    ``stage_index`` + *k*. Bits 4 to 7 are set
+                                    only at 8 lanes, with ``stage_index`` a
+                                    multiple of 8.
 ``stage_data``             rec>ref  8 samples
 ``corner_valid``           rec>ref  bit *q*: a corner write from the lanes of
-                                    quad *q*; bit 1 is 0 at 4 lanes
+                                    quad *q*. Bit 1 is 0 at 4 lanes.
 ``corner_index``           rec>ref  corner store entry of each write, 0 to 64
 ``corner_data``            rec>ref  bottom-right sample of each unit
 ``left_write_valid``       rec>lc   a write into the left column
 ``left_write_row``         rec>lc   first row, a multiple of 4
 ``left_write_mask``        rec>lc   bit *k*: sample *k* goes to row
-                                    ``left_write_row`` + *k*; bits 4 to 7 are
-                                    0 at 4 lanes
-``left_write_data``        rec>lc   8 samples; samples 4 to 7 are 0 at 4
+                                    ``left_write_row`` + *k*. Bits 4 to 7 are
+                                    0 at 4 lanes.
+``left_write_data``        rec>lc   8 samples, of which 4 to 7 are 0 at 4
                                     lanes
 =========================  =======  ===========================================
 
@@ -280,7 +280,7 @@ Signal                     Dir      Meaning
 =========================  =======  ===========================================
 ``reference_file``         ref>win  195 samples, stable from a job's first
                                     segment in the issue register to its
-                                    last; also read by ``irec_edge_stats``
+                                    last, also read by ``irec_edge_stats``
 ``above_sum``              ref>es   sum of ``above[0]`` to ``above[W-1]``,
                                     16 bits
 ``above_moment``           ref>es   sum of (*j* + 1) ``above[j]`` for *j* = 0
@@ -343,12 +343,12 @@ below. The stage inputs are the ports of section 4.5.
 =========================  ===================================================
 Input                      Meaning
 =========================  ===================================================
-``fetch_start``            a fetch is taken; clears the fetched sums and
-                           takes the job's sizes
+``fetch_start``            a fetch is taken, which clears the fetched sums
+                           and takes the job's sizes
 ``fetch_log2_width``,      log2 of the job's width and height, which limit
 ``fetch_log2_height``      the above and left sums
-``fetch_setup``            the cycle after the fetch is taken; the counts are
-                           valid and set the limits and the pad terms
+``fetch_setup``            the cycle after the fetch is taken, in which the
+                           counts set the limits and the pad terms
 ``fetch_pad``              the fetch's last cycle, in which the padded
                            positions are added
 ``fetch_staged``           the job has a staged side
@@ -368,8 +368,8 @@ Input                      Meaning
 ``stage_index``,
 ``stage_mask``,
 ``stage_data``
-``reference_load``         stage E; the sums are loaded one cycle later from
-                           the staged side and the fetched side
+``reference_load``         stage E, after which the sums are loaded from the
+                           staged and the fetched side
 =========================  ===================================================
 
 A returned chunk is added three cycles after it arrives: it is copied with
