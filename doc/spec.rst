@@ -1038,8 +1038,14 @@ and every other change within a CU is one kind. The figures are from the
 twelve runs on the RTL of release 1.0 (commit 0d949b8, to which only the
 package constant ``SEGMENT_LINES`` has been added, which no unit reads),
 with the case ``turnaround_kinds`` as the worst-case setting of the
-``workload`` run. The next table gives them. The worst pair is the first pair that reached the
-largest count, and all of them are pairs of 4x4 jobs.
+``workload`` run. The next table gives them. The worst pair is the first
+pair that reached the largest count, and all of them are pairs of 4x4 jobs.
+The twelve runs on the RTL of release 1.1 (commit 4b578e4) give the same
+table, with the same worst pairs and the same port figures below, so the
+area recovery added no cycle to any kind of job change. All twelve runs
+pass there, and the ``workload`` run reads a rate of 2.624 samples per
+cycle, ``cu32_cycles`` 255, ``dt16_cycles`` 91 and ``turnaround_cycles``
+10, as at release 1.0.
 
 ==============================  =======================  ====  ====  ==================
 Kind of change                  Probe's name             Min   Max   Worst pair on R
