@@ -9,8 +9,9 @@ The plan was reviewed against the requirements before design work started, by
 working concrete cases through it and recomputing its budgets. Findings DR-1
 to DR-13 come from that review. Findings R2-1 to R2-3 come from a second
 review of the plan, and their fixes added the picture numbers, the
-first-of-picture tag bit and the per-mode computation direction. Every fix
-below is part of the Block Specification or the Interface Specification. The
+first-of-picture tag bit and the per-mode computation direction. Section 2
+holds the review of the area recovery of release 1.1. Every fix below is
+part of the Block Specification or the Interface Specification. The
 table lists each finding with the case that fails, its severity, the fix and
 the test or run that covers it.
 
@@ -191,3 +192,98 @@ the test or run that covers it.
        lose them), bench run ``modes``, unit test ``prediction`` (random
        jobs of every mode through the prediction pipeline against the
        model)
+
+2 Area recovery of release 1.1
+==============================
+
+The plan for release 1.1, which recovers area in the units that a job uses
+for only a few cycles and then fixes a new outline at 47%, was reviewed in
+the same way against the budgets for cells, turnaround, timing and outline.
+Findings AR-1 to AR-5 come from that review. Every fix is part of the Block
+Specification. The table lists each finding with the same columns as
+section 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - AR-1
+     - The turnaround within a CU has no spare cycle. 4x4 jobs in mode 32,
+       computed by columns, followed by a DC job already take 10 cycles,
+       because the next job's fetch of its other side ends one cycle after
+       R. One more cycle for the DC job's sums gives 11. The staged side
+       cannot be summed ahead either: the 64 above samples of part 3 of a
+       64x64 CU in four 64x16 parts are part 2's last line, which reaches R
+       only in its last cycles.
+     - high
+     - No change may add a cycle to the DC, plane and bilinear path, to
+       stage E or to the next job's fetch. The sums are complete when a
+       job's first segment is issued: the staged side accumulates from the
+       stage writes of R and the fetched side as its chunks arrive. A write
+       port is narrowed only by removing inputs that never write its entry.
+     - bench run ``workload`` with the case ``turnaround_kinds`` (4x4
+       angular jobs before and after DC, plane and bilinear in both split
+       directions) as its worst-case setting, and the turnaround probe's
+       table by kind of job change: every kind within a CU reads 8 to 10
+       on R at both releases (Block Specification, section 14.1)
+   * - AR-2
+     - Adders shared between the above and left sums after accumulation
+       cost a cycle or the critical path. From P2 on the first segment
+       uses both sides in one cycle, so sharing there makes the 4x4
+       angular-to-plane change 11 cycles, or puts a select of about 20 to
+       30 ps in front of the plane slope and bilinear corner registers,
+       which led the worst paths of release 1.0.
+     - high
+     - Sharing only in the accumulation, where the two sides arrive in
+       different cycles. P2 and P3 stay unshared, and the plane slope is
+       one product by a constant of its size. Every change gets a synthesis
+       timing estimate before placement.
+     - synthesis estimate per change in ``runs/area_study.rst``: the edge
+       statistics leave the 20 worst paths. Setup at placement on the
+       outline of release 1.1 is not yet recorded.
+   * - AR-3
+     - A target of 70,000 cells does not follow from the unit table.
+       Halving the edge statistics and the reference builder leaves about
+       72,300 cells, and about 4,070 cells of the reference builder are
+       registers and clock gates that the function needs. Unit counts also
+       move by up to 3% between syntheses of the same RTL.
+     - high
+     - A target of at most 73,000 synthesized cells at 4 lanes, from a
+       baseline synthesis of the release commit by unit and an estimate for
+       every named change made before the RTL changes.
+     - ``runs/area_study.rst``: baseline of 89,493 cells by unit, the
+       estimate and the result of every change, and 72,087 cells at the
+       freeze (commit 4b578e4)
+   * - AR-4
+     - A ceiling on the outline does not hold the new fix. With only
+       release 1.0's 53,748.5 um2 as the limit, release 1.1 would pass on
+       the old outline filled to about 42%, or on any outline enlarged
+       after the freeze.
+     - high
+     - The outline is computed at 47% and 1.25:1 from the scan netlist of
+       the freeze, and the limit becomes a narrow window around it before
+       closure starts.
+     - outline fixed at 250.020 x 200.070 um (50,021.5 um2) at 47% from
+       the scan netlist of 4b578e4 (Block Specification, section 12.1), with
+       ``make check-outline``. The locked die-area window follows at
+       release 1.1.
+   * - AR-5
+     - The limit of 10 cycles applies within a CU only. Between CUs
+       release 1.0 reads at least 17 cycles on R, because a CU's first job
+       waits for the CU before to leave the pipeline and then fetches from
+       the line buffer, so a limit on every kind of job change can be
+       neither met nor measured.
+     - medium
+     - The limit of 10 holds for every kind of change within a CU. The
+       CU-to-CU and picture-to-picture figures and the workload rate
+       (2.624 samples per cycle at release 1.0, at least 1.77 needed) must
+       not get worse.
+     - turnaround probe's table by kind, before and after: CU to CU at
+       fewest 17 and picture to picture at fewest 15 cycles on R at both
+       releases, and the ``workload`` run's rate of 2.624 samples per cycle
+       at both (Block Specification, section 14.1)
