@@ -27,9 +27,9 @@ include tools/simulate.mk
 # failure does not stop the others. Steps after the placement need its
 # database and are not run when it fails.
 CI_STEPS        = signoff-function bench-probes check-bench-cases place check-placed \
-                  equivalence-placed early check-floorplan check-slvt fourstate scanshift \
-                  check-cases
-CI_AFTER_LAYOUT = check-placed equivalence-placed early check-floorplan check-slvt \
+                  equivalence-placed early check-floorplan check-outline check-slvt fourstate \
+                  scanshift check-cases
+CI_AFTER_LAYOUT = check-placed equivalence-placed early check-floorplan check-outline check-slvt \
                   fourstate scanshift check-cases
 
 ci:
