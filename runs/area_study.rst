@@ -267,14 +267,15 @@ the layout meets the clock with 4 ps to spare, against 6 ps at the baseline.
 --------------
 
 The same RTL was synthesized once at 8 lanes (``LANES`` = 8 in a copy of
-the package). By the specification's sizing rule the lane count is the one
-whose count comes nearer to 50,000.
+the package, 4 threads). The lanes then hold 17,494 cells and synthesis's
+estimate of the layout misses the clock by 32 ps. By the specification's
+sizing rule the lane count is the one whose count comes nearer to 50,000.
 
 =======  ========  =====================
 Lanes    Cells     Distance from 50,000
 =======  ========  =====================
 4        72,087    22,087
-8        LANES8    LANES8D
+8        90,839    40,839
 =======  ========  =====================
 
 ``LANES`` therefore stays 4, and every bench run passes at it.
