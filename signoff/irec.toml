@@ -98,24 +98,9 @@ text   = ["if (alloc_valid && !alloc.picture_start) begin"]
 reason = "the sequencer sends no CU entry while it realigns and withdraws the pending one with the abandon that starts a residual realignment, so no CU entry reaches the residual unit while it realigns"
 
 [[coverage.exclude]]
-module = "irec_lane"
-text   = ["if (tap_offset[3]) begin"]
-reason = "with LANES = 4 every tap lies at an offset of 1 to 7 in the window span, so bit 3 of the offset is never set"
-
-[[coverage.exclude]]
 module = "irec_left_column"
 text   = ["write_row[6:2] + 5'd1 == 5'(row / 4) && write_mask[4 + row % 4]"]
 reason = "with LANES = 4 no segment pairs two lines, so a write covers one group of four rows and never sets the mask bits of the next group"
-
-[[coverage.exclude]]
-module = "irec_reference"
-text   = ["stage_index[5:2] + 4'd1 == 4'(i / 4) && stage_mask[4 + i % 4]"]
-reason = "with LANES = 4 no segment pairs two lines, so a staging write covers one group of four entries and never sets the mask bits of the next group"
-
-[[coverage.exclude]]
-module = "irec_reference"
-text   = ["corner_valid[1] && corner_index[1] == 7'(entry)"]
-reason = "with LANES = 4 a segment covers one column of 4x4 units, so the reconstruction unit drives only the first of its two corner writes"
 
 [[coverage.exclude]]
 module = "irec_reconstruct"
