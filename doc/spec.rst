@@ -982,50 +982,51 @@ on entry 194 of mode 3 at 64x32.
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic,
 and replaces those that a proof shows to change no output. The figures of
-``signoff run signoff/irec.toml --only mutants`` are given below, before and
-after the probes and cases of section 15.1 and section 14 were added.
+``signoff run signoff/irec.toml --only mutants`` are given below for release
+1.0 and for the RTL of release 1.1 after the area recovery (running edge
+sums in the reference builder, second-line terms only at 8 lanes, the whole
+file as the window's region, the banked left column read and the
+sequencer's decoded map writes).
 
 ==============================  ==========  ==========  ===========
-Draw                            Before      After       Bar
+Draw                            1.0         1.1         Bar
 ==============================  ==========  ==========  ===========
-All modules                     26 of 30    26 of 30    26 of 30
+All modules                     26 of 30    29 of 30    26 of 30
 Control logic                   19 of 20    19 of 20    14 of 20
 ==============================  ==========  ==========  ===========
 
-Each survivor was traced through the RTL. None changes an output that a
-test can observe at 4 lanes, so none has a new test, and each is listed
-below with its reason. Sign-off's proof left them undecided within its time
-limit, and they stay survivors in its figures.
+In the draw of 1.1 the proof replaced one mutant over all modules (the test
+enable of a clock gate held at 0) and two in control logic (a state match
+of the descriptor decoder held at 1, and the load of the register bank's
+held read value). Two mutants survive. Both were left undecided by
+sign-off's proof within its time limit. Neither changes an output, so
+neither has a new test. The invariant that each reason
+rests on was proved by induction from reset on the unit alone (the
+residual unit and reconstruction) at 4 lanes. These proofs are not kept in
+the repository.
 
 =====================  ====  =================================  ============================================
 Module                 Line  Change                             Why no test reaches it
 =====================  ====  =================================  ============================================
-``irec_edge_stats``    285   bit 0 of the constant in           The term of the first line feeds every
-                             ``far_left_rows_next`` inverted    bilinear job and is caught, so the survivor
-                                                                is the second line's. Only a paired segment
-                                                                uses that line, and with ``LANES`` = 4 no
-                                                                segment pairs two lines: the lanes select
-                                                                ``row_base[1]`` only in jobs by columns,
-                                                                which are never DC, plane or bilinear.
-``irec_clock_gate``    14    clock inverted at the gate of      The sample register then loads on the
-(``u_reconstruct``,          one output tile sample             falling edge, with the enable and data that
-tile 1, beat 0,                                                 R holds for the whole cycle. A beat is read
-sample 6)                                                       only in a cycle after all its segments are
-                                                                in, so no beat changes. Only timing would
-                                                                show it.
 ``irec_sram``          33    ``enable & ~write`` stuck at 1,    The read register then loads in every cycle.
 (``u_res_bank0``)            so ``read_pending`` is always      The residual unit takes a bank's read data
-                             set                                only in the second cycle after its read,
-                                                                when the register holds that read in both
-                                                                designs.
-``irec_window``        108   ``mode >= 7'd13`` becomes          Only mode 12 changes, and mode 12 does not
-                             ``mode >= 7'd12`` in the region    load the region register (it reads edge
-                             select                             samples, not the span).
-``irec_reconstruct``   682   ``tile_closed[read_index]`` stuck  ``tile_count`` is set with ``tile_closed``
+                             set                                only in the second cycle after a read of
+                                                                that bank (``tag_arrived.row`` for the bank
+                                                                read, ``tag_arrived.pair`` for both banks of
+                                                                the slot), when the register holds that read
+                                                                in both designs. A read is never issued to
+                                                                the slot being written.
+``irec_reconstruct``   686   ``tile_closed[read_index]`` stuck  ``tile_count`` is set with ``tile_closed``
                              at 1 in ``beat_last``              and cleared with it, so an open tile has a
                                                                 count of 0 and ``read_beat`` never equals
                                                                 the count less 1 (15).
 =====================  ====  =================================  ============================================
+
+Three survivors of 1.0 are not in the draw of 1.1. The second line's term
+of ``far_left_rows_next`` in the edge statistics is now generated only at 8
+lanes, and the window's region select was removed when the region became
+the whole file. The draw in the clock gate wrapper now falls on a test
+enable, which the proof replaces.
 
 15.3 Planted faults
 -------------------
@@ -1038,7 +1039,8 @@ that failed in those copies. ``signoff run signoff/irec.toml --only faults``
 passed 4 of 4, and named as the catching run ``workload`` for
 ``staging_copy_late`` and ``columns_not_exchanged``, ``illegal`` for
 ``picture_realign_removed`` and ``backpressure`` for
-``turnaround_extra_cycle``.
+``turnaround_extra_cycle``. On the RTL of release 1.1 after the area
+recovery it again passed 4 of 4, with the same catching runs.
 
 ===============================  ==============================================  ============================
 Patch                            Fault                                           Runs that fail

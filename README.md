@@ -67,7 +67,7 @@ Open, with their reasons in the documents named:
 - The block is about twice the plan's 50,000 cells at 4 lanes. The edge
   statistics and the reference builder, which do not shrink with the lane
   count, hold 38% of it (`runs/place_lanes4.rst`).
-- Five mutants survive, each traced and none reachable at 4 lanes (Block
+- Two mutants survive in sign-off's draw, and both change no output (Block
   Specification, section 15.2). The planted fault of one more sequencer cycle
   per job is caught by the `backpressure` run and not by the turnaround limit,
   because the largest turnaround stays 10 with it (section 15.3).
