@@ -59,12 +59,12 @@
       "+test=workload +case=sustained +ctu_rows=1 +turnaround_case=turnaround_kinds",
       "+test=modes +case=modes,long_modes",
       "+test=splits +case=splits,asymmetric",
-      "+test=review +case=both_edges,corner,long_sides",
+      "+test=review +case=both_edges,corner,long_sides,wide_cu",
       "+test=backpressure +case=writeback +seed=1",
       "+test=core_reset +case=pictures +seed=1",
       "+test=reg_reset +case=pictures +seed=1",
       "+test=reset_edges",
-      "+test=edges +case=edges,availability",
+      "+test=edges +case=edges,availability,tall_cu",
       "+test=illegal +case=illegal +error=f",
       "+test=realign +case=pictures +seed=1",
       "+test=registers"

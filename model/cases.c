@@ -1017,6 +1017,23 @@ static void case_turnaround_kinds(void)
     smooth_change_picture(4, 16, horizontal_splits_4x4, 12);
 }
 
+/* One size field above 64 and nothing else illegal, so that the error bit
+ * rests on that field alone: a CU 128 wide, then one 128 tall, each forced
+ * to 64 */
+static void case_wide_cu(void)
+{
+    begin_case(0x5a17a1ed0010ull);
+    add_picture(64, 64, 13);
+    illegal_cu(0, 0, 5, 4, 0, 0, 7, 0, 0, 0);
+}
+
+static void case_tall_cu(void)
+{
+    begin_case(0x5a17a1ed0011ull);
+    add_picture(64, 64, 14);
+    illegal_cu(0, 0, 4, 5, 0, 0, 29, 0, 0, 0);
+}
+
 /* Every mode at every shape with a side of 64, for long runs only */
 static void case_modes64(void)
 {
@@ -1061,6 +1078,8 @@ static const struct case_entry cases[] = {
     {"long_modes", case_long_modes},
     {"turnaround", case_turnaround},
     {"turnaround_kinds", case_turnaround_kinds},
+    {"wide_cu",    case_wide_cu},
+    {"tall_cu",    case_tall_cu},
 };
 
 int main(int argc, char **argv)
