@@ -1022,6 +1022,44 @@ Module                 Line  Change                             Why no test reac
                                                                 the count less 1 (15).
 =====================  ====  =================================  ============================================
 
+A second draw of 1.1 (``--seed 2``) caught 27 of 30 over all modules and
+17 of 20 in control logic. Sign-off set two more aside by its rule for
+RAM pins and scan mode, without proof, and drew others in their place. Its six survivors are listed below. The one that a case
+reaches now has a test. Three were traced to no change of an output, and
+two remain open.
+
+=====================  ====  =================================  ============================================
+Module                 Line  Change                             Status
+=====================  ====  =================================  ============================================
+``irec_sequencer``     225   ``field_log2_width > 3'd4`` stuck  Reached. The flag only sets the sticky error
+                             at 0 in ``replaced``               bit for an illegal field, and every case with
+                                                                a width above 64 also held another illegal
+                                                                field. The case ``wide_cu`` in the
+                                                                ``review`` run now holds that field alone,
+                                                                and the run fails with the mutant (``ERROR``
+                                                                reads 0x0 for 0x1). ``tall_cu`` in the
+                                                                ``edges`` run does the same for the height.
+``irec_window``        103   ``mode >= 7'd3`` stuck at 1 in     Traced, not proved. Only modes 0 to 2 change,
+                             ``is_one_side``, in the span       and they take their samples from the edges,
+                             clamp                              not from the span.
+``irec_residual``      193   ``!cu_active && alloc_valid``      Traced, not proved. While a CU is written
+                             inverted in the condition that     the entry offered is that CU's own, so a
+                             sets ``first_due``                 picture start shows only when no CU is
+                                                                active, and ``first_due`` is then already
+                                                                set.
+``irec_reconstruct``   499   ``lb_level == 4'd0`` stuck at 1    Open. It differs only while the line buffer
+                             in ``writeback_idle``              write queue is full when a CU's last segment
+                                                                has left, which no case was found to reach.
+``irec_clock_gate``    14    test enable inverted at the gate   Open. The entry then loads in every cycle,
+(``u_reconstruct``,          of line buffer queue entry 3       which changes a write only if the entry waits
+``g_lb_queue[3]``)                                              for a full line buffer queue.
+``irec_lane``          195   ``p4_valid`` stuck at 1 in lane 1  Traced, not proved. The lane sends no valid
+                                                                signal, and its stages P5 and P6 then load in
+                                                                every cycle. The lane pipeline never holds,
+                                                                so a segment's values still move one stage a
+                                                                cycle and reach reconstruction unchanged.
+=====================  ====  =================================  ============================================
+
 Three survivors of 1.0 are not in the draw of 1.1. The second line's term
 of ``far_left_rows_next`` in the edge statistics is now generated only at 8
 lanes, and the window's region select was removed when the region became
