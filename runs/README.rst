@@ -40,6 +40,11 @@ Run                     RTL         Stage        WNS (ps)    TNS (ns)   Hold    
 `signoff_release`_      0d949b8     release      +19.2       0.0        +2.3    0         0    26,572
 `outline_trial`_        5fba896     global       +1.6        0.0        +4.4    54        --   26,720
                                     route
+`area_study`_           0d949b8     synthesis    -169 (est)  --         --      --        --   23,645
+`area_study`_           4b578e4     synthesis    -193 (est)  --         --      --        --   21,899
+`pass_1_1`_             4b578e4     global       +5.3        0.0        +1.0    1         --   24,755
+                                    route
+`pass_1_1`_             4b578e4     sign-off     +24.6       0.0        +5.0    1         0    24,570
 ======================  ==========  ===========  ==========  =========  ======  ========  ===  ===========
 
 .. _synth_first: synth_first.rst
@@ -56,3 +61,5 @@ Run                     RTL         Stage        WNS (ps)    TNS (ns)   Hold    
 .. _synth_ref_file: synth_reference_file.rst
 .. _signoff_release: signoff_release.rst
 .. _outline_trial: outline_trial.rst
+.. _area_study: area_study.rst
+.. _pass_1_1: pass_1_1.rst

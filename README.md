@@ -7,15 +7,17 @@ and streams the reconstructed samples to deblocking. It is hardened as one
 flat ASAP7 macro at 1.125 GHz with seven SRAM macros. The lane count of 4
 follows the trial synthesis (`runs/place_lanes4.rst`).
 
-![Routed layout of irec](runs/layout.png)
+![Routed layout of irec at release 1.0](runs/layout.png)
 
 ![Placed cells of irec by unit, with the macros, keep-out, pins and the regions of the edge statistics, reference file and window network](runs/floorplan.png)
 
-The second picture, drawn from the placed database by `make layout_picture`,
-shows the placement against the data flow: line banks on the north edge, the
-residual banks in the southwest, and the edge statistics, reference file and
-window network in their columns, with the lanes and reconstruction to the
-east.
+Both pictures are of release 1.0, the signed-off design. The second, drawn
+from the placed database by `make layout_picture`, shows the placement
+against the data flow: line banks on the north edge, the residual banks in
+the southwest, and the edge statistics, reference file and window network in
+their columns, with the lanes and reconstruction to the east. The first full
+pass of release 1.1 on its smaller outline is pictured in
+`runs/pass_1_1_layout.png` and `runs/pass_1_1_floorplan.png`.
 
 ## Targets
 
@@ -67,10 +69,11 @@ Open, with their reasons in the documents named:
 - The block is about twice the plan's 50,000 cells at 4 lanes. The edge
   statistics and the reference builder, which do not shrink with the lane
   count, hold 38% of it (`runs/place_lanes4.rst`).
-- Two mutants survive in sign-off's draw, and both change no output (Block
-  Specification, section 15.2). The planted fault of one more sequencer cycle
-  per job is caught by the `backpressure` run and not by the turnaround limit,
-  because the largest turnaround stays 10 with it (section 15.3).
+- Five mutants survived in sign-off's draw on release 1.0's RTL, each traced
+  and none reachable at 4 lanes. The planted fault of one more sequencer
+  cycle per job is caught by the `backpressure` run and not by the turnaround
+  limit, because the largest turnaround stays 10 with it (Block
+  Specification, section 15.3).
 - The testbench's runs take 30 to 53 s together, depending on the load of
   the machine. Above 40 s the sign-off command notes that its gate-level
   simulation and mutant runs slow down; the release run, with 8 jobs, took
@@ -85,15 +88,120 @@ Open, with their reasons in the documents named:
   the reference file's size is derived from the model and the computation
   directions (Luma Intra Prediction, section 3.5).
 
+## Release 1.1, in progress
+
+Release 1.1 recovers area in the units that each job uses for a few cycles,
+at the same function, throughput, turnaround and timing, and is not signed
+off yet. Its RTL is frozen (next section) and has had a first full pass on
+its own outline (`runs/pass_1_1.rst`). Closure and the release follow as
+work of their own, once the outline is in the locked limits. The area study
+(`runs/area_study.rst`) gives the baseline, the breakdown by function, the
+estimate of each change before it was made, and the result.
+
+The table gives the figures of release 1.1 so far against those of release
+1.0, with the run that gave each.
+
+| Figure | Release 1.0 (0d949b8) | Release 1.1 so far | Run |
+|---|---|---|---|
+| Synthesized cells at 4 lanes | 89,493 (same script, resynthesized) | 72,087 (target at most 73,000) | area_study |
+| Synthesized cells at 8 lanes | 109,788 at the first synthesis (fc7cc05) | 90,839 | area_study |
+| Placed cells | 103,335 | 82,294 | pass_1_1 |
+| Outline | 259.200 x 207.360 um, 53,747.7 um2 | 250.020 x 200.070 um, 50,021.5 um2 | pass_1_1 |
+| Setup at SS, `func`, final layout | +19.2 ps | +24.6 ps, TNS 0 | pass_1_1 |
+| Hold, worst of SS, TT and FF, both modes | +2.3 ps | +5.0 ps (FF, both modes) | pass_1_1 |
+| Global routing over the window network | no overflow; M2 17.2%, M3 21.8%, M4 31.7%, M5 15.6% | no overflow; M2 15.4%, M3 21.6%, M4 29.2%, M5 17.6% | pass_1_1 |
+| Overflow over the whole die | 0 | 1 track, beside residual banks 2 and 3 | pass_1_1 |
+| Subpartition turnaround | 10 cycles | 10 cycles, case `turnaround_kinds` | bench run `workload` |
+| Workload rate | 2.624 samples a cycle | 2.624 samples a cycle | bench run `workload` |
+| Static IR drop | 0.72% | 0.66%, an estimate (typical-only SRAM view) | pass_1_1 |
+| SLVT share | 18.8% | 9.5% of 82,294 cells | pass_1_1 |
+| Power at TT on the workload | 69.5 mW | 66.6 mW, an estimate | pass_1_1 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 28 checks pass, 3 fail (below) | pass_1_1 |
+
+The edge statistics now take their side sums and first moments from running
+sums that the reference builder forms as the file is written, so they no
+longer sum all 128 edge positions for every segment, and they no longer end
+most of the worst setup paths (3 of the 20 worst, against 16 at release
+1.0). Terms that only a paired segment at 8 lanes uses exist only at 8
+lanes, write inputs that never write an entry are gone, the window network
+captures the whole reference file, the left column is read in four banks,
+and the sequencer writes its coded map by decoded rows and columns. The
+turnaround by kind of job change, CU to CU and picture to picture is the
+same as at release 1.0 in every bench run.
+
+Open in release 1.1:
+
+- Release 1.1 is not signed off. Its first pass gave `SIGNOFF FAIL irec: 28
+  passed; failed: coverage, rebuilt, record`. Coverage failed only on three
+  exclusions that matched nothing once their code existed only at 8 lanes;
+  they are removed, and coverage now passes with 100% of lines and branches.
+  `rebuilt` fails because `views/` keeps release 1.0's hand-off LEF and
+  Liberty until release 1.1 is closed, and `record` because
+  `runs/signoff.csv` keeps release 1.0's figures. Both stand in
+  `tb/pending`.
+- The locked die-area goal is still a ceiling at release 1.0's outline. The
+  outline of release 1.1 goes into the locked limits as a narrow window
+  before closure starts.
+- One track of global-route overflow, in one gcell of the channel between
+  residual banks 2 and 3, makes `make route_global` stop at its congestion
+  check, so the first pass was continued by hand from the saved global route.
+  The window region meets its target, and detailed routing left no
+  violation.
+- 82,294 placed cells are still 1.6 times the plan's 50,000. The area study
+  names no further change of the kind allowed that would reach it.
+- Hold at FF is thin: +5.0 ps in both modes.
+- Two mutants survive in sign-off's draw and change no output. A second draw
+  leaves two open in the line buffer's write queue, which no case fills
+  (Block Specification, section 15.2).
+- A staged job's running sums are loaded on the edge that moves its first
+  segment into P1, and the next fetch may clear the accumulators on that same
+  edge. This holds because the sequencer offers the next fetch no earlier
+  than the cycle after a job starts. A sequencer change that accepted it one
+  cycle sooner would corrupt the sums, and no assertion guards it
+  (`doc/units.rst`, section 6).
+- The testbench's runs take 38 to 50 s, and sign-off notes its runs above 40
+  s. DRC is sampled on 110 of 546 windows, LVS traces connectivity only, and
+  the SRAM has a typical view only, as at release 1.0.
+
 ## RTL freeze
 
-The RTL is frozen at commit 02568d9 (`LANES` = 4). The outline is fixed with
-it at 259.200 x 207.360 um (53,748 um2), the size at which the frozen scan
-netlist (15,429 um2 of cells and 9,831 um2 of SRAMs) fills 47% at an aspect of
-1.25 (`flow/floorplan.tcl`). Later RTL changes need a reason from a report, a
-review finding or a failing test.
+### Release 1.1
 
-Changes after the freeze, each with its reason:
+The RTL of release 1.1 is frozen at commit 4b578e4 (`LANES` = 4). The
+outline is fixed with it in commit 8182116 at 250.020 x 200.070 um
+(50,021.5 um2), the size at which the frozen scan netlist (13,668.2 um2 of
+cells at scan size and 9,831.4 um2 of SRAMs) fills 47% at an aspect of 1.25,
+rounded up to whole sites and rows (`flow/floorplan.tcl`; `make
+check-outline` holds the two equal). The keep-out, one fifth of the height
+widened to whole sites and rows, is 40.014 x 40.230 um at the northeast
+corner. The first full pass on this outline called for no RTL change
+(`runs/pass_1_1.rst`, section 4). Later RTL changes need a reason from a
+report, a review finding or a failing test.
+
+Every RTL change of release 1.1 has its reason in the area study
+(`runs/area_study.rst`, sections 2 and 3, with the change's name there).
+
+| Commit | Change | Reason |
+|---|---|---|
+| 5fba896 | the package names `SEGMENT_LINES`, 2 at 8 lanes and 1 at 4 | area study E2, W1: terms of a paired segment are generated only at 8 lanes |
+| a6030ad, 1ca1d21, 858c378 | side sums and first moments formed as the reference file is written (`irec_edge_sums`), loaded once a job; chunks copied and summed in halves of eight to fit the clock | area study E1: the P1 sums of all 128 positions, 7,370 cells, recomputed every segment |
+| e42471f | second-line terms of the edge statistics only at 8 lanes | area study E2 |
+| 9039753 | plane slope from M1 - (size/2) M0 times one small constant a size | area study E3 |
+| a52b9a2, ef8f857 | write inputs that never write an entry removed from the reference file, staging array and corner store; reconstruction registers only the left column and corner writes that 4 lanes make | area study R1, R2 |
+| 2ca8838 | left column read in four banks of units modulo 4, then a rotation | area study L1 |
+| 3e9e40e | left column rows take a second write sample only at 8 lanes | area study L2 |
+| aaf5472, b3a316b, 3e7d248 | window captures the whole reference file as its region; second-line terms and the offset-8 tap only at 8 lanes | area study W1 |
+| 9df3091 | sequencer's coded map written by decoded rows and columns, with the map reads from registers | area study S1 |
+| ffe5fc8, 4b578e4 | a shared pad input for every reference file entry, tried and taken back | area study section 4: the entry's write became the worst synthesis path (-199.3 ps) and the block grew to 73,597 cells |
+
+### Release 1.0
+
+The RTL of release 1.0 was frozen at commit 02568d9 (`LANES` = 4). The
+outline was fixed with it at 259.200 x 207.360 um (53,748 um2), the size at
+which that scan netlist (15,429 um2 of cells and 9,831 um2 of SRAMs) filled
+47% at an aspect of 1.25.
+
+Changes after that freeze, each with its reason:
 
 | Commit | Change | Reason |
 |---|---|---|
@@ -120,6 +228,7 @@ Every target writes under `build/`, which is not part of the repository.
 |---|---|
 | `make synth` | synthesized netlist and cell count by unit |
 | `make floorplan` | outline, macros, keep-out, pins, power grid and scan flip-flops |
+| `make check-outline` | the fixed outline against the outline rule for the scan netlist |
 | `make place` (default) | global placement, scan stitching and detailed placement |
 | `make cts` | clock trees, SRAM clock lead, setup and hold repair |
 | `make route_global` | global route and the congestion report over the window network |
