@@ -60,14 +60,28 @@ The congestion report of the global route over the window region, (170.9,
 
    Overflow over the whole die, M2 to M7: 1 tracks
 
-The one track of overflow lies in a single gcell at (61.6, 9.1) um, in the
-channel between residual banks 2 and 3 near the south edge, on horizontal
+The one track of overflow lies in a single gcell at (61.6, 9.1) um, at the
+east pin edge of residual bank 2 near the south edge, on horizontal
 routing, among nets of the residual unit and the clock leaf of bank 3. The
 router reported free tracks beside it (GRT-9010), and detailed routing
 completed without a violation. The congestion check counts overflow over
 the whole die as a miss, so ``make route_global`` failed and
-``build/flow/route_global.done`` was written by hand to continue. The
-channel's crowding is a floorplan matter for closure.
+``build/flow/route_global.done`` was written by hand to continue.
+
+Cells are not crowded there: the channel between banks 2 and 3 holds 27%
+of its area in cells (32% in its lowest 20 um) against 48% in the centre,
+so the demand is the pin access of bank 2's east edge.
+
+Routes were tried afterwards from the saved databases, outside the flow, to
+find what clears it. A fresh global route of the saved ``8_groute``
+database in a new session leaves no overflow, with or without more
+congestion rounds. Within the stage, where the routes after repair start
+from the wires of the last, neither two more routes nor one with 100
+congestion rounds clears the track, and one route that weighs no net by its
+slack (``-critical_nets_percentage 0``) clears it but leaves hold at -16.1
+ps at global route, against +1.0 ps. None of these is in the flow, so ``make
+route_global``, and with it ``make signoff`` from a clean checkout, still
+stops at the congestion check on this outline. The fix belongs to closure.
 
 The picture ``pass_1_1_congestion.png`` shows the routing demand at global
 route, ``pass_1_1_floorplan.png`` the placed cells by unit and

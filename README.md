@@ -142,11 +142,12 @@ Open in release 1.1:
 - The locked die-area goal is still a ceiling at release 1.0's outline. The
   outline of release 1.1 goes into the locked limits as a narrow window
   before closure starts.
-- One track of global-route overflow, in one gcell of the channel between
-  residual banks 2 and 3, makes `make route_global` stop at its congestion
-  check, so the first pass was continued by hand from the saved global route.
-  The window region meets its target, and detailed routing left no
-  violation.
+- One track of global-route overflow, in one gcell at the pin edge of
+  residual bank 2, makes `make route_global` stop at its congestion check,
+  so the first pass was continued by hand from the saved global route. Until
+  closure mends it, `make signoff` from a clean checkout stops there too. The
+  window region meets its target, and detailed routing left no violation
+  (`runs/pass_1_1.rst`, section 3).
 - 82,294 placed cells are still 1.6 times the plan's 50,000. The area study
   names no further change of the kind allowed that would reach it.
 - Hold at FF is thin: +5.0 ps in both modes.
