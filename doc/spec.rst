@@ -1264,6 +1264,26 @@ lanes, and the window's region select was removed when the region became
 the whole file. The draw in the clock gate wrapper now falls on a test
 enable, which the proof replaces.
 
+The whole sign-off of the frozen RTL of release 1.1 (4b578e4, on the first
+full pass) drew again and caught 29 of 30 over all modules and 19 of 20 in
+control logic. Its two survivors are these. The second is the one traced
+above at its new line.
+
+=====================  ====  =================================  ============================================
+Module                 Line  Change                             Why no test reaches it
+=====================  ====  =================================  ============================================
+``irec_clock_gate``    14    the clock of one output tile       The sample register then loads at the
+(``u_reconstruct``,          sample's gate inverted             falling edge, in the same cycle as its
+tile 1, beat 0,                                                 write and with the same data, because the
+sample 6)                                                       gate's enable and R's samples change only at
+                                                                the rising edge. The tile is read at least a
+                                                                cycle after it is written, so a zero-delay
+                                                                simulation sees the same beats. Only timing
+                                                                tells the two apart.
+``irec_reconstruct``   699   ``tile_closed[read_index]`` stuck  As for line 686 above.
+                             at 1 in ``beat_last``
+=====================  ====  =================================  ============================================
+
 15.3 Planted faults
 -------------------
 
