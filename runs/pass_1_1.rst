@@ -63,7 +63,7 @@ The congestion report of the global route over the window region, (170.9,
 The one track of overflow lies in a single gcell at (61.6, 9.1) um, at the
 east pin edge of residual bank 2 near the south edge, on horizontal
 routing, among nets of the residual unit and the clock leaf of bank 3. The
-router reported free tracks beside it (GRT-9010), and detailed routing
+router reported free tracks beside it, and detailed routing
 completed without a violation. The congestion check counts overflow over
 the whole die as a miss, so ``make route_global`` failed and
 ``build/flow/route_global.done`` was written by hand to continue.
