@@ -158,11 +158,12 @@ $(BUILD)/cts.done: $(BUILD)/cts.hash $(BUILD)/place_detail.done
 
 route_global: $(BUILD)/route_global.done
 
-$(BUILD)/route_global.hash: $(BUILD)/cts.hash flow/route_global.tcl scripts/congestion.tcl \
-                            scripts/congestion_picture.tcl FORCE
+$(BUILD)/route_global.hash: $(BUILD)/cts.hash flow/route_global.tcl flow/route_final.tcl \
+                            scripts/congestion.tcl scripts/congestion_picture.tcl FORCE
 	$(hash_inputs)
 $(BUILD)/route_global.done: $(BUILD)/route_global.hash $(BUILD)/cts.done
 	$(call run_layout,flow/route_global.tcl) 2>&1 | tee $(LOGS)/route_global.log
+	$(call run_layout,flow/route_final.tcl) 2>&1 | tee $(LOGS)/route_final.log
 	CONGESTION_STAGE=8_groute $(call run_layout,scripts/congestion.tcl) 2>&1 | tee $(LOGS)/congestion.log; \
 	status=$$?; \
 	PICTURE_DEF=$(BUILD)/8_groute.def CONGESTION_MAP=$(BUILD)/reports/congestion_8_groute.map \

@@ -24,16 +24,6 @@ repair_hold -1
 detailed_placement
 check_placement
 
-# The design is routed afresh after repair. An incremental route of the
-# repaired nets left a few tracks of overflow beside the SRAM pins, and so
-# does a fresh route now and then. A further route, which starts from the
-# wires of the last, has cleared them.
-global_route -congestion_report_file $build/reports/congestion_8_groute.rpt
-for {set pass 0} {$pass < 2 && [route_overflow] > 0} {incr pass} {
-    global_route -congestion_report_file $build/reports/congestion_8_groute.rpt
-}
-puts "route_global: [route_overflow] tracks of overflow"
-
-estimate_parasitics -global_routing
-report_stage 8_groute
-save_stage 8_groute
+# The repaired design is routed afresh by route_final.tcl in a session of
+# its own.
+save_stage 8_repair
