@@ -244,8 +244,9 @@ section 1.
        one product by a constant of its size. Every change gets a synthesis
        timing estimate before placement.
      - synthesis estimate per change in ``runs/area_study.rst``: the edge
-       statistics leave the 20 worst paths. Setup at placement on the
-       outline of release 1.1 is not yet recorded.
+       statistics leave the 20 worst paths. On the outline of release 1.1
+       setup is +11.4 ps at placement and +23.9 ps at sign-off, and 3 of the
+       20 worst paths end in the edge statistics (``runs/pass_1_1.rst``).
    * - AR-3
      - A target of 70,000 cells does not follow from the unit table.
        Halving the edge statistics and the reference builder leaves about

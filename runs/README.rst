@@ -42,9 +42,8 @@ Run                     RTL         Stage        WNS (ps)    TNS (ns)   Hold    
                                     route
 `area_study`_           0d949b8     synthesis    -169 (est)  --         --      --        --   23,645
 `area_study`_           4b578e4     synthesis    -193 (est)  --         --      --        --   21,899
-`pass_1_1`_             4b578e4     global       +5.3        0.0        +1.0    1         --   24,755
-                                    route
-`pass_1_1`_             4b578e4     sign-off     +24.6       0.0        +5.0    1         0    24,570
+`pass_1_1`_ (A)         4b578e4     sign-off     +24.6       0.0        +5.0    1         0    24,570
+`pass_1_1`_ (B)         4b578e4     sign-off     +23.9       0.0        +3.2    0         0    24,570
 ======================  ==========  ===========  ==========  =========  ======  ========  ===  ===========
 
 .. _synth_first: synth_first.rst

@@ -107,16 +107,16 @@ The table gives the figures of release 1.1 so far against those of release
 | Synthesized cells at 8 lanes | 109,788 at the first synthesis (fc7cc05) | 90,839 | area_study |
 | Placed cells | 103,335 | 82,294 | pass_1_1 |
 | Outline | 259.200 x 207.360 um, 53,747.7 um2 | 250.020 x 200.070 um, 50,021.5 um2 | pass_1_1 |
-| Setup at SS, `func`, final layout | +19.2 ps | +24.6 ps, TNS 0 | pass_1_1 |
-| Hold, worst of SS, TT and FF, both modes | +2.3 ps | +5.0 ps (FF, both modes) | pass_1_1 |
-| Global routing over the window network | no overflow; M2 17.2%, M3 21.8%, M4 31.7%, M5 15.6% | no overflow; M2 15.4%, M3 21.6%, M4 29.2%, M5 17.6% | pass_1_1 |
-| Overflow over the whole die | 0 | 1 track, beside residual banks 2 and 3 | pass_1_1 |
+| Setup at SS, `func`, final layout | +19.2 ps | +23.9 ps, TNS 0 | pass_1_1 |
+| Hold, worst of SS, TT and FF, both modes | +2.3 ps | +3.2 ps (FF, both modes) | pass_1_1 |
+| Global routing over the window network | no overflow; M2 17.2%, M3 21.8%, M4 31.7%, M5 15.6% | no overflow; M2 15.4%, M3 21.6%, M4 29.3%, M5 17.8% | pass_1_1 |
+| Overflow over the whole die | 0 | 0 (1 track before the final route had a session of its own) | pass_1_1 |
 | Subpartition turnaround | 10 cycles | 10 cycles, case `turnaround_kinds` | bench run `workload` |
 | Workload rate | 2.624 samples a cycle | 2.624 samples a cycle | bench run `workload` |
 | Static IR drop | 0.72% | 0.66%, an estimate (typical-only SRAM view) | pass_1_1 |
 | SLVT share | 18.8% | 9.5% of 82,294 cells | pass_1_1 |
 | Power at TT on the workload | 69.5 mW | 66.6 mW, an estimate | pass_1_1 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 28 checks pass, 3 fail (below) | pass_1_1 |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 checks pass, `rebuilt` and `record` open (below) | pass_1_1 |
 
 The edge statistics now take their side sums and first moments from running
 sums that the reference builder forms as the file is written, so they no
@@ -131,26 +131,17 @@ same as at release 1.0 in every bench run.
 
 Open in release 1.1:
 
-- Release 1.1 is not signed off. Its first pass gave `SIGNOFF FAIL irec: 28
-  passed; failed: coverage, rebuilt, record`. Coverage failed only on three
-  exclusions that matched nothing once their code existed only at 8 lanes;
-  they are removed, and coverage now passes with 100% of lines and branches.
-  `rebuilt` fails because `views/` keeps release 1.0's hand-off LEF and
-  Liberty until release 1.1 is closed, and `record` because
-  `runs/signoff.csv` keeps release 1.0's figures. Both stand in
-  `tb/pending`.
+- Release 1.1 is not signed off. The sign-off of its first full pass gave
+  `SIGNOFF OPEN irec: 29 passed; open: rebuilt, record`. `rebuilt` fails
+  because `views/` keeps release 1.0's hand-off LEF and Liberty until
+  release 1.1 is closed, and `record` because `runs/signoff.csv` keeps
+  release 1.0's figures. Both stand in `tb/pending`.
 - The locked die-area goal is still a ceiling at release 1.0's outline. The
   outline of release 1.1 goes into the locked limits as a narrow window
   before closure starts.
-- One track of global-route overflow, in one gcell at the pin edge of
-  residual bank 2, makes `make route_global` stop at its congestion check,
-  so the first pass was continued by hand from the saved global route. Until
-  closure mends it, `make signoff` from a clean checkout stops there too. The
-  window region meets its target, and detailed routing left no violation
-  (`runs/pass_1_1.rst`, section 3).
-- 82,294 placed cells are still 1.6 times the plan's 50,000. The area study
-  names no further change of the kind allowed that would reach it.
-- Hold at FF is thin: +5.0 ps in both modes.
+- 82,294 placed cells are still 1.6 times the plan's 50,000.
+- Hold at FF is thin: +3.2 ps in both modes, on a scan input of a residual
+  bank's read register.
 - Two mutants survive in sign-off's draw and change no output. A second draw
   leaves two open in the line buffer's write queue, which no case fills
   (Block Specification, section 15.2).
