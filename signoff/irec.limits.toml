@@ -117,5 +117,6 @@ max    = 10
 # -----------------------------------------------------------------------------
 
 [[goal]]
-figure = "die_area_um2"                 # at most release 1.0's 259.200 x 207.360 um
-max    = 53748.5
+figure = "die_area_um2"                 # release 1.1's 250.020 x 200.070 um, 50,021.5 um2
+min    = 50021.0
+max    = 50022.0
