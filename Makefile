@@ -219,6 +219,14 @@ worst_paths: $(BUILD)/finish.done
 
 .PHONY: worst_paths
 
+# Placed register arrays of the residual unit and reconstruction, by cluster,
+# with the units at either end of each array's logic
+register_arrays: $(BUILD)/place_detail.done
+	ARRAYS_STAGE=6_place $(call run_layout,scripts/register_arrays.tcl) > $(LOGS)/register_arrays.log 2>&1
+	@echo "register_arrays: $(BUILD)/reports/register_arrays_6_place.txt"
+
+.PHONY: register_arrays
+
 # -----------------------------------------------------------------------------
 # Hand-off views
 # -----------------------------------------------------------------------------

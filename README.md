@@ -231,6 +231,7 @@ Every target writes under `build/`, which is not part of the repository.
 | `make handoff` | copies the LEF and both Liberty models into `views/` |
 | `make check-views` | reads the views as the SoC would: pins, keep-out, supply pins and port margins |
 | `make worst_paths` | the 20 worst setup paths of the final layout at SS, by unit |
+| `make register_arrays` | the placed register arrays of the residual unit and reconstruction, by cluster, with what feeds and reads each |
 | `make picture`, `make layout_picture` | pictures of the placed and routed design, and of the placed cells by unit (`runs/floorplan.png`) |
 | `make early` | early sign-off of the placed design |
 | `make signoff` | rebuild from a clean build folder to GDS and views, then sign-off and the project's own checks |
