@@ -15,7 +15,9 @@ is the worst over SS and FF in both modes. Those runs reran the flow from
 the floorplan on the synthesis of their RTL commit. Overflow is the global
 route's in tracks, and DRC counts the router's violations. Area is the cell
 and SRAM area of the stage. A dash marks a figure that the stage does not
-produce yet.
+produce yet. The placement trials of `floorplan_read`_ ran the flow's
+placement scripts with regions of their own on the scan netlist of
+`pass_1_1`_ (B).
 
 ======================  ==========  ===========  ==========  =========  ======  ========  ===  ===========
 Run                     RTL         Stage        WNS (ps)    TNS (ns)   Hold    Overflow  DRC  Area (um2)
@@ -44,6 +46,8 @@ Run                     RTL         Stage        WNS (ps)    TNS (ns)   Hold    
 `area_study`_           4b578e4     synthesis    -193 (est)  --         --      --        --   21,899
 `pass_1_1`_ (A)         4b578e4     sign-off     +24.6       0.0        +5.0    1         0    24,570
 `pass_1_1`_ (B)         4b578e4     sign-off     +23.9       0.0        +3.2    0         0    24,570
+`floorplan_read`_ (U)   4b578e4     placement    +32.6       0.0        --      --        --   24,267
+`floorplan_read`_ (C)   4b578e4     placement    +12.2       0.0        --      --        --   24,256
 ======================  ==========  ===========  ==========  =========  ======  ========  ===  ===========
 
 .. _synth_first: synth_first.rst
@@ -62,3 +66,4 @@ Run                     RTL         Stage        WNS (ps)    TNS (ns)   Hold    
 .. _outline_trial: outline_trial.rst
 .. _area_study: area_study.rst
 .. _pass_1_1: pass_1_1.rst
+.. _floorplan_read: floorplan_reading.rst
