@@ -177,10 +177,45 @@ estimate_parasitics -placement
 # Each chain keeps its flip-flops, and flip-flops on one clock net are
 # brought together. A group ends where the next member lies more than 24
 # places further along the stitched chain, so that no scan wire grows long.
-# The groups follow each other in the order of their mean place. The first
-# and last flip-flops stay, because their long wires to the scan ports were
-# buffered in placement, and so does every link whose two ends are unchanged.
+# The first and last flip-flops stay, because their long wires to the scan
+# ports were buffered in placement, and so does every link whose two ends
+# are unchanged.
+#
+# The groups follow the tree depth first, each branch at the mean chain
+# position of its members, so that a link between groups joins branches
+# whose paths from the root part as low as the chain allows. Sign-off
+# derates each side of a hold check below the point where the two clock
+# paths part, and a scan link has no logic to cover that: ordered by place
+# alone, a link between branches that part at the root buffer missed FF
+# hold by little more than the derate.
 set reach 24
+
+proc tree_path {net} {
+    global tree_paths
+    set name [$net getName]
+    if {[info exists tree_paths($name)]} { return $tree_paths($name) }
+    set path {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        set input  [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+        if {$input ne "NULL" && [$input getNet] ne "NULL"} { set path [tree_path [$input getNet]] }
+        lappend path [$driver getName]
+    }
+    set tree_paths($name) $path
+    return $path
+}
+
+proc compare_branches {left right} {
+    foreach a $left b $right {
+        if {$a eq ""} { return -1 }
+        if {$b eq ""} { return 1 }
+        if {[lindex $a 0] != [lindex $b 0]} { return [expr {[lindex $a 0] < [lindex $b 0] ? -1 : 1}] }
+        set order [string compare [lindex $a 1] [lindex $b 1]]
+        if {$order != 0} { return $order }
+    }
+    return 0
+}
 
 proc read_chains {file} {
     set chains {}
@@ -217,13 +252,29 @@ foreach chain $chains {
             set last [lindex $member 0]
         }
     }
-    set ranked {}
+    array unset node_sum
+    array unset node_count
+    set paths {}
     foreach members $groups {
+        set path [tree_path [[[lindex $members 0 1] findITerm CLK] getNet]]
+        lappend paths $path
+        foreach node $path {
+            foreach member $members {
+                set node_sum($node) [expr {[info exists node_sum($node)] ? $node_sum($node) + [lindex $member 0] : [lindex $member 0]}]
+                incr node_count($node)
+            }
+        }
+    }
+    set ranked {}
+    foreach members $groups path $paths {
+        set trunk [lrange $path 0 [expr {[lsearch -glob $path *_leaf_*] - 1}]]
+        set key [lmap node $trunk { list [expr {$node_sum($node) / double($node_count($node))}] $node }]
         set mean [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 0 }]] / double([llength $members])}]
-        lappend ranked [list $mean [lmap member $members { lindex $member 1 }]]
+        lappend key [list $mean ""]
+        lappend ranked [list $key [lmap member $members { lindex $member 1 }]]
     }
     set order [list [lindex $flops 0]]
-    foreach group [lsort -real -index 0 $ranked] { lappend order {*}[lindex $group 1] }
+    foreach group [lsort -command compare_branches -index 0 $ranked] { lappend order {*}[lindex $group 1] }
     lappend order {*}[lrange $flops end-1 end]
 
     set before [dict create]
