@@ -21,6 +21,20 @@ report_stage 8_first
 repair_limits
 repair_timing -setup
 repair_hold -1
+
+# Scan links carry no logic, so their hold rests on the clock skew alone, and
+# on them sign-off read FF hold up to 4.5 ps worse than the flow's own
+# extraction. Each scan input under 10 ps gets one delay cell.
+set delay_cell [get_lib_cells */HB1xp67_ASAP7_75t_R]
+unset_dont_use $delay_cell
+set padded 0
+foreach pin [get_pins -hierarchical */SI] {
+    if {[get_property $pin slack_min] >= 10.0} continue
+    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $pin -buffer_name scan_hold -net_name scan_hold
+    incr padded
+}
+set_dont_use $delay_cell
+puts "route_global: $padded scan inputs under 10 ps of hold padded"
 detailed_placement
 check_placement
 
