@@ -72,6 +72,31 @@ if {[violations]} {
     puts "eco: no setup, hold, slew, capacitance or fanout violation to repair"
 }
 
+# -----------------------------------------------------------------------------
+# Setup margin by threshold
+# -----------------------------------------------------------------------------
+
+# Repair stops once its own estimate meets the clock, so the routed setup
+# slack landed anywhere from +12 to +18 ps between runs of one RTL. Cells on
+# the paths under 25 ps change threshold flavour only, which keeps their
+# footprint and pins, so no wire is routed again.
+set masters [dict create]
+foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+repair_timing -setup -setup_margin 25 -sequence vt_swap
+set swapped 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now  [[$inst getMaster] getName]
+    if {![dict exists $masters $name]} { error "eco: threshold swap added $name" }
+    set was [dict get $masters $name]
+    if {$was eq $now} continue
+    if {[regsub {_(L|R|SL)$} $was {}] ne [regsub {_(L|R|SL)$} $now {}]} {
+        error "eco: threshold swap resized $name from $was to $now"
+    }
+    incr swapped
+}
+puts "eco: $swapped cells changed threshold flavour"
+
 # The database and DEF are written before extraction, which drops the
 # router's patches.
 save_stage 10_eco
