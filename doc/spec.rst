@@ -1125,7 +1125,7 @@ M4     140,427      44,464    31.7%    80.0%            (183.3, 27.1)   0.00%
 M5     133,574      20,889    15.6%    66.7%            (185.0, 21.4)   0.00%
 =====  ===========  ========  =======  ===============  ==============  ==========
 
-The map of the whole die is ``runs/congestion.png``. Its fullest areas lie
+The map of the whole die at release 1.0 is ``runs/congestion_1_0.png``. Its fullest areas lie
 outside the window region, over the reference file's column on M4 and M6
 and on M6 over residual banks 1 and 2 along the south edge
 (``runs/floorplan_dataflow.rst``).

@@ -96,11 +96,11 @@ legalization can put buffers anywhere, and so that the congestion check and
 the floorplan picture read the window region by name. The other units are
 placed freely around the columns. The lanes and the left column settle east
 of the window, reconstruction between the line banks and the keep-out, the
-sequencer and the residual unit in the west. The picture below is drawn by
+sequencer and the residual unit in the west. The picture below was drawn by
 ``make runs/floorplan.png`` (``scripts/floorplan_picture.py``) from the
-placed DEF of 76d34c2.
+placed DEF of 76d34c2, and is kept as ``runs/floorplan_1_0.png``.
 
-.. image:: floorplan.png
+.. image:: floorplan_1_0.png
    :alt: Placed cells coloured by unit, with the three regions
 
 4 Tries
@@ -134,7 +134,7 @@ of line bank 1), which the flow's reroutes cleared, so try 1 was kept.
 5 Residual channel
 ==================
 
-The dark red area at the south edge of ``runs/congestion.png`` is M6 over
+The dark red area at the south edge of ``runs/congestion_1_0.png`` is M6 over
 residual banks 1 and 2. Over an SRAM only M5 to M7 are open and M6 is the
 one horizontal layer, and the core straps take about a third of it. The
 nets that fill it come from the channel of banks 0 and 1: on the new

@@ -110,4 +110,4 @@ run, and clocks and parasitics only on the first layout. DRC, LVS, IR
 drop, power and sign-off's own gate-level simulations are unchecked here. The
 SRAM abstract has no layout in the kit, so its cell in the GDS is empty.
 Slack on paths through the SRAMs rests on their typical-only view. The
-layout picture is ``layout.png``, made by ``make layout_picture``.
+layout picture is ``layout_1_0.png``, made by ``make layout_picture``.

@@ -34,7 +34,7 @@ the line banks. A small copy of the same map, drawn by ``make
 layout_picture`` from the global route of the ``make signoff`` run at commit
 eb08afb, is committed below.
 
-.. image:: congestion.png
+.. image:: congestion_1_0.png
    :alt: Routing congestion map of the global route
 
 2 Cause

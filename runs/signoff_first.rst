@@ -104,10 +104,10 @@ Some passing checks carry notes that limit what they show:
 5 Layout
 ========
 
-The picture is ``runs/layout.png``, drawn by ``make layout_picture`` from
+The picture is ``runs/layout_1_0.png``, drawn by ``make layout_picture`` from
 the final DEF.
 
-.. image:: layout.png
+.. image:: layout_1_0.png
    :alt: Routed layout of irec
 
 .. _route_rtl_fix: route_rtl_fix.rst
