@@ -1,5 +1,5 @@
 // =============================================================================
-// irec_probes.sv      Reference index and turnaround probes for RTL runs
+// irec_probes.sv      Reference index, turnaround and queue probes for RTL runs
 // =============================================================================
 
 // -----------------------------------------------------------------------------
@@ -323,6 +323,41 @@ module irec_turnaround_probe
 endmodule
 
 // -----------------------------------------------------------------------------
+// Line buffer write queue levels
+// -----------------------------------------------------------------------------
+
+module irec_queue_probe #(
+  parameter string NAME  = "",
+  parameter int    DEPTH = 8
+) (
+  input  logic       clk,
+  input  logic       reset_n,
+  input  logic [4:0] level,
+  input  logic       refused
+);
+
+  int peak           = 0;
+  int full_cycles    = 0;
+  int refused_cycles = 0;
+
+  always @(posedge clk) begin
+    if (reset_n === 1'b1) begin
+      if (int'(level) > peak)
+        peak = int'(level);
+      if (int'(level) >= DEPTH)
+        full_cycles++;
+      if (refused === 1'b1)
+        refused_cycles++;
+    end
+  end
+
+  always @(irec_tb.reports_due) begin
+    $display("QUEUE %-14s peak %2d of %2d full %0d refused %0d", NAME, peak, DEPTH, full_cycles, refused_cycles);
+  end
+
+endmodule
+
+// -----------------------------------------------------------------------------
 // Bound into the RTL
 // -----------------------------------------------------------------------------
 
@@ -331,3 +366,23 @@ bind irec_window irec_index_probe #(
 ) u_index_probe (.*);
 
 bind irec_reconstruct irec_turnaround_probe u_turnaround_probe (.*);
+
+bind irec_reconstruct irec_queue_probe #(
+  .NAME  ("reconstruction"),
+  .DEPTH (LB_DEPTH)
+) u_queue_probe (
+  .clk     (clk),
+  .reset_n (reset_n),
+  .level   (5'(lb_level)),
+  .refused (lb_write_valid && !lb_write_ready)
+);
+
+bind irec_line_buffer irec_queue_probe #(
+  .NAME  ("line_buffer"),
+  .DEPTH (QUEUE_DEPTH)
+) u_queue_probe (
+  .clk     (clk),
+  .reset_n (reset_n),
+  .level   (count),
+  .refused (lb_write_valid && !lb_write_ready)
+);
