@@ -17,7 +17,7 @@ include tools/simulate.mk
 
 .PHONY: ci signoff-function check-placed check-floorplan check-slvt check-views netlist \
         fourstate fourstate-rtl fourstate-netlist scanshift check-cases check-bench-cases bench-probes \
-        check-outline
+        check-outline unit-write-queue
 
 # -----------------------------------------------------------------------------
 # Continuous integration
@@ -26,7 +26,7 @@ include tools/simulate.mk
 # Each step runs in its own make call with its log in build, so that one
 # failure does not stop the others. Steps after the placement need its
 # database and are not run when it fails.
-CI_STEPS        = signoff-function bench-probes check-bench-cases place check-placed \
+CI_STEPS        = signoff-function bench-probes check-bench-cases unit-write-queue place check-placed \
                   equivalence-placed early check-floorplan check-outline check-slvt fourstate \
                   scanshift check-cases
 CI_AFTER_LAYOUT = check-placed equivalence-placed early check-floorplan check-outline check-slvt \
@@ -271,3 +271,8 @@ check-bench-cases: case-bench_index_range
 
 case-bench_index_range:
 	$(call expect_fail,bench_index_range,reference index 194,BENCH_LOGS=$(CASE_LOGS)/bench tests/run_bench.sh test=modes +index_high=193)
+
+# Reconstruction's line buffer write queue held full at both lane counts,
+# and the same test with one expected write changed, which must fail
+unit-write-queue:
+	$(MAKE) -C tests/unit/periphery write_queue_fault

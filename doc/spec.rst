@@ -1223,8 +1223,9 @@ Module                 Line  Change                             Why no test reac
 A second draw of 1.1 (``--seed 2``) caught 27 of 30 over all modules and
 17 of 20 in control logic. Sign-off set two more aside by its rule for
 RAM pins and scan mode, without proof, and drew others in their place. Its six survivors are listed below. The one that a case
-reaches now has a test. Three were traced to no change of an output, and
-two remain open.
+reaches now has a test. Three were traced to no change of an output. The
+two in reconstruction's line buffer write queue are caught by the unit test
+``write_queue``, but no traffic at the block's ports reaches them.
 
 =====================  ====  =================================  ============================================
 Module                 Line  Change                             Status
@@ -1245,18 +1246,58 @@ Module                 Line  Change                             Status
                              sets ``first_due``                 picture start shows only when no CU is
                                                                 active, and ``first_due`` is then already
                                                                 set.
-``irec_reconstruct``   499   ``lb_level == 4'd0`` stuck at 1    Open. It differs only while the line buffer
-                             in ``writeback_idle``              write queue is full when a CU's last segment
-                                                                has left, which no case was found to reach.
-``irec_clock_gate``    14    test enable inverted at the gate   Open. The entry then loads in every cycle,
-(``u_reconstruct``,          of line buffer queue entry 3       which changes a write only if the entry waits
-``g_lb_queue[3]``)                                              for a full line buffer queue.
+``irec_reconstruct``   499   ``lb_level == 4'd0`` stuck at 1    Killed by the unit test ``write_queue`` (line
+                             in ``writeback_idle``              512 of the frozen RTL). With eight writes
+                                                                held after a CU's last segment,
+                                                                ``writeback_idle`` reads 1 once the left
+                                                                column and corner writes have left. The
+                                                                bench cannot reach it (below).
+``irec_clock_gate``    14    test enable inverted at the gate   Killed by the unit test ``write_queue``. The
+(``u_reconstruct``,          of line buffer queue entry 3       entry loads in every cycle, so write 3, the
+``g_lb_queue[3]``)                                              first held in entry 3 while the queue is
+                                                                full, leaves with the column and samples
+                                                                offered in a later cycle. The bench cannot
+                                                                reach it (below).
 ``irec_lane``          195   ``p4_valid`` stuck at 1 in lane 1  Traced, not proved. The lane sends no valid
                                                                 signal, and its stages P5 and P6 then load in
                                                                 every cycle. The lane pipeline never holds,
                                                                 so a segment's values still move one stage a
                                                                 cycle and reach reconstruction unchanged.
 =====================  ====  =================================  ============================================
+
+Reconstruction holds a write for more than one cycle only while the line
+buffer refuses writes, which it does only with its own queue of 16 writes
+full. The line buffer retires one write every three cycles and takes no read
+while a write is queued. A job gives at most 8 writes, all from its bottom
+row. A job by rows gives them in its last line, at most one every second
+cycle at 4 lanes (every cycle at 8), and the next job's first write follows
+no sooner than the turnaround and three more lines. A job by columns gives
+at most one write every eight cycles. At 4 lanes the line buffer therefore
+retires about two of every three writes of a bottom row while the row is
+still being written, and the rest before the next job's first write. The
+bench script binds a probe into both queues. Over the twelve runs of
+``tests/run_bench.sh`` on the frozen RTL, the line buffer's queue peaks at 3
+of 16 writes and reconstruction's at 1 of 8, and no write is refused. Both
+mutants pass all twelve runs, so sign-off's ``mutants`` check, which runs
+only the bench, still counts them as survivors of that draw.
+
+The unit test ``write_queue`` (``make unit-write-queue``, run in CI at 4 and
+8 lanes) therefore drives reconstruction alone. It sends the segments of
+four directed CUs and 600 random ones with random prediction and residuals,
+in the sequencer's order, and starts a CU only after ``writeback_idle``. It
+holds ``lb_write_ready`` low in phases, as long as every write of the
+segments sent still fits in the 8 entries. Its directed start fills the
+queue from entry 0 with a 64x8 CU and keeps it full from entry 4 through a
+64x16 CU in four 64x4 jobs. Every write taken is compared with the bottom
+row that the testbench reconstructs, ``lb_write_valid`` and
+``writeback_idle`` are compared in every cycle with the testbench's own
+count of queued writes and the left column and corner writes, and every
+output beat with the expected samples. The
+run fails unless the queue was held full with each of the 8 entries at its
+head, and a CU's last segment left with the queue full. It takes about 2 s
+at each lane count after a build of about 30 s. With one expected write
+changed (``+wrong_write=3``) it fails, which ``make unit-write-queue``
+requires.
 
 Three survivors of 1.0 are not in the draw of 1.1. The second line's term
 of ``far_left_rows_next`` in the edge statistics is now generated only at 8

@@ -17,8 +17,9 @@ residual_FILES    := $(RTL)/irec_clock_gate.sv $(RTL)/irec_sram.sv $(RTL)/irec_r
 line_buffer_FILES := $(RTL)/irec_clock_gate.sv $(RTL)/irec_sram.sv $(RTL)/irec_line_buffer.sv $(MODELS)
 registers_FILES   := $(RTL)/irec_sync.sv $(RTL)/irec_register_port.sv $(RTL)/irec_registers.sv
 skid_buffer_FILES := $(RTL)/irec_skid_buffer.sv
+write_queue_FILES := $(RTL)/irec_clock_gate.sv $(RTL)/irec_reconstruct.sv $(ROOT)/tb/models/ICGx1_ASAP7_75t_R.sv
 
-TESTS := residual line_buffer registers skid_buffer
+TESTS := residual line_buffer registers skid_buffer write_queue
 RUNS  := $(foreach lanes,$(LANES),$(addsuffix -$(lanes),$(TESTS)))
 
 # -----------------------------------------------------------------------------
@@ -43,3 +44,22 @@ $(RUNS):
 	@echo "$(test) at $(lanes) lanes"
 	cd $(ROOT) && $(dir)/sim > $(dir)/run.log 2>&1; grep -E "pass|PASS|FAIL|Error|cycles|checked|words" $(dir)/run.log
 	@grep -q "^PASS $(test)_tb" $(dir)/run.log
+
+# -----------------------------------------------------------------------------
+# Fault run: one expected line buffer write changed
+# -----------------------------------------------------------------------------
+
+# Passes only when the write check reports the changed write. Write 3 is
+# the first to wait in queue entry 3 while the queue is full.
+WRONG_WRITE ?= 3
+
+.PHONY: write_queue_fault
+
+write_queue_fault: $(addprefix write_queue-,$(LANES))
+	@for lanes in $(LANES); do \
+	  dir=$(BUILD)/lanes$$lanes/write_queue; \
+	  (cd $(ROOT) && $$dir/sim +wrong_write=$(WRONG_WRITE) > $$dir/fault.log 2>&1); \
+	  echo "write_queue at $$lanes lanes with write $(WRONG_WRITE) expected wrong: $$(grep -E '^(PASS|FAIL)' $$dir/fault.log)"; \
+	  grep -m 1 '^ERROR: .* line buffer write $(WRONG_WRITE) ' $$dir/fault.log \
+	  || { echo "ERROR: the write check missed the changed write"; exit 1; }; \
+	done

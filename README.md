@@ -143,8 +143,9 @@ Open in release 1.1:
 - Hold at FF is thin: +3.2 ps in both modes, on a scan input of a residual
   bank's read register.
 - Two mutants survive in sign-off's draw and change no output. A second draw
-  leaves two open in the line buffer's write queue, which no case fills
-  (Block Specification, section 15.2).
+  leaves two in reconstruction's line buffer write queue that the unit test
+  `write_queue` kills but the bench cannot reach, because no traffic at the
+  ports fills the line buffer's queue (Block Specification, section 15.2).
 - A staged job's running sums are loaded on the edge that moves its first
   segment into P1, and the next fetch may clear the accumulators on that same
   edge. This holds because the sequencer offers the next fetch no earlier
@@ -238,9 +239,10 @@ Every target writes under `build/`, which is not part of the repository.
 | `make -C model cases` | the generated test cases in `tests/cases/` |
 | `make -C model check` | the model run on every case against its expected beats |
 | `make -C model range` | reference file entries read by every mode and job shape |
-| `tests/run_bench.sh` | top-level testbench, every run, with the throughput figures, the reference index table and the turnaround by kind of job change |
+| `tests/run_bench.sh` | top-level testbench, every run, with the throughput figures, the reference index table, the turnaround by kind of job change and the peak levels of both line buffer write queues |
 | `make check-bench-cases` | the reference index check of the testbench, shown failing on a narrowed range |
-| `make -C tests/unit/periphery` | unit tests of the residual buffer, line buffer, registers and skid buffer |
+| `make -C tests/unit/periphery` | unit tests of the residual buffer, line buffer, registers, skid buffer and reconstruction's line buffer write queue |
+| `make unit-write-queue` | the write queue test held full at 4 and 8 lanes, and its run with one expected write changed, which must fail |
 | `make -C tests/unit/control` | loop test of the control and reference units at three traffic settings |
 | `make -C tests/unit/control dr5_fault` | the reference file hold check of the loop test, shown failing on a forced entry |
 | `tests/unit/prediction/run.sh` | prediction pipeline against the model's prediction |
@@ -250,8 +252,9 @@ Every target writes under `build/`, which is not part of the repository.
 Test command: `make ci`, which `.ci/run` calls after installing its packages.
 
 It runs sign-off's `lock`, `design`, `bench`, `coverage` and `mutants` checks,
-the testbench with its reference index and turnaround probes and the probe's
-bad input, the flow to the placed design, the placed design check, the equivalence of the
+the testbench with its reference index, turnaround and queue probes and the
+probe's bad input, the unit test of reconstruction's line buffer write queue
+and its bad input, the flow to the placed design, the placed design check, the equivalence of the
 placed netlist with the RTL, early sign-off of the placed DEF, the floorplan
 and scan check, the SLVT share, the four-state and scan shift simulations, and
 the bad inputs of `tests/cases/checks` on which each of the project's checks
