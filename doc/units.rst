@@ -381,3 +381,9 @@ sums on the clock edge that ends the cycle after stage E. The sequencer
 offers the next fetch no sooner than that cycle, so the clear of the
 fetched sums can fall on the same edge as that load, which takes the values
 from before the clear.
+
+The fetch probe in ``tb/irec_probes.sv`` guards this order. It is bound into
+``u_edge_sums`` in every run of ``tests/run_bench.sh``, and it fails the run
+when a fetch is taken in any cycle from the pad of a staged job's fetch to
+that job's stage E. At the end of the run it prints the staged loads and
+the fetches taken in the cycle after stage E, the earliest allowed.

@@ -1,5 +1,5 @@
 // =============================================================================
-// irec_probes.sv      Reference index and turnaround probes for RTL runs
+// irec_probes.sv      Reference index, turnaround and fetch probes for RTL runs
 // =============================================================================
 
 // -----------------------------------------------------------------------------
@@ -323,6 +323,63 @@ module irec_turnaround_probe
 endmodule
 
 // -----------------------------------------------------------------------------
+// Next fetch against the staged load of the edge sums
+// -----------------------------------------------------------------------------
+
+module irec_fetch_clear_probe (
+  input  logic                           clk,
+  input  logic                           reset_n,
+  input  logic                           fetch_start,
+  input  logic                           fetch_pad,
+  input  logic                           fetch_staged,
+  input  logic                           reference_load
+);
+
+  // A staged job takes its fetched side's sums on the edge that ends the
+  // cycle after stage E, as they stood before that edge. A fetch taken from
+  // the pad of that job's fetch to stage E clears them before the load.
+  bit load_pending = 1'b0;
+  bit after_load   = 1'b0;
+  int loads        = 0;
+  int next_fetches = 0;
+  int violations   = 0;
+
+  always @(posedge clk) begin : observe
+    if (reset_n !== 1'b1) begin
+      load_pending = 1'b0;
+      after_load   = 1'b0;
+    end else begin
+      if (after_load && fetch_start === 1'b1)
+        next_fetches++;
+      after_load = 1'b0;
+
+      if (fetch_start === 1'b1 && reference_load === 1'b1) begin
+        violations++;
+        irec_tb.fail("fetch taken in stage E, which clears the fetched edge sums before the staged load");
+      end
+      else if (fetch_start === 1'b1 && load_pending) begin
+        violations++;
+        irec_tb.fail("fetch taken before stage E, which clears the fetched edge sums before the staged load");
+      end
+
+      if (fetch_pad === 1'b1 && fetch_staged === 1'b1)
+        load_pending = 1'b1;
+      if (reference_load === 1'b1) begin
+        loads++;
+        load_pending = 1'b0;
+        after_load   = 1'b1;
+      end
+    end
+  end
+
+  always @(irec_tb.reports_due) begin
+    $display("EDGE SUMS staged loads %0d, next fetch in the cycle after stage E %0d, early fetches %0d",
+             loads, next_fetches, violations);
+  end
+
+endmodule
+
+// -----------------------------------------------------------------------------
 // Bound into the RTL
 // -----------------------------------------------------------------------------
 
@@ -331,3 +388,5 @@ bind irec_window irec_index_probe #(
 ) u_index_probe (.*);
 
 bind irec_reconstruct irec_turnaround_probe u_turnaround_probe (.*);
+
+bind irec_edge_sums irec_fetch_clear_probe u_fetch_clear_probe (.*);

@@ -78,7 +78,7 @@ while read -r plusargs; do
     fi
     printf '%-55s %-5s %6.2f s\n' "$name" "$verdict" "$seconds"
     [ $verdict = pass ] || grep -m 3 '^ERROR\|%Error' "$log" | sed 's/^/    /'
-    grep '^FIGURE\|^TURNAROUND\|^INDEX groups' "$log" | sed 's/^/    /'
+    grep '^FIGURE\|^TURNAROUND\|^INDEX groups\|^EDGE SUMS' "$log" | sed 's/^/    /'
     grep '^INDEX mode' "$log" >> "$logs/index.txt"
 done <<RUNS
 $runs

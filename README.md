@@ -250,8 +250,8 @@ Every target writes under `build/`, which is not part of the repository.
 Test command: `make ci`, which `.ci/run` calls after installing its packages.
 
 It runs sign-off's `lock`, `design`, `bench`, `coverage` and `mutants` checks,
-the testbench with its reference index and turnaround probes and the probe's
-bad input, the flow to the placed design, the placed design check, the equivalence of the
+the testbench with its reference index, turnaround and fetch probes and the
+index probe's bad input, the flow to the placed design, the placed design check, the equivalence of the
 placed netlist with the RTL, early sign-off of the placed DEF, the floorplan
 and scan check, the SLVT share, the four-state and scan shift simulations, and
 the bad inputs of `tests/cases/checks` on which each of the project's checks
