@@ -1287,7 +1287,7 @@ sample 6)                                                       gate's enable an
 15.3 Planted faults
 -------------------
 
-Four faults, each a patch in ``tests/faults/``, are planted by sign-off's
+Five faults, each a patch in ``tests/faults/``, are planted by sign-off's
 ``faults`` check in a copy of the project, and each must make the testbench
 fail. Each was also applied by hand to a copy outside the repository and
 the bench run there with ``tests/run_bench.sh``. The table gives the runs
@@ -1296,7 +1296,9 @@ passed 4 of 4, and named as the catching run ``workload`` for
 ``staging_copy_late`` and ``columns_not_exchanged``, ``illegal`` for
 ``picture_realign_removed`` and ``backpressure`` for
 ``turnaround_extra_cycle``. On the RTL of release 1.1 after the area
-recovery it again passed 4 of 4, with the same catching runs.
+recovery it again passed 4 of 4, with the same catching runs. With
+``next_fetch_early`` added it passed 5 of 5 on the frozen RTL of release
+1.1, with the same catching runs and ``workload`` for ``next_fetch_early``.
 
 ===============================  ==============================================  ============================
 Patch                            Fault                                           Runs that fail
@@ -1311,6 +1313,10 @@ Patch                            Fault                                          
 ``columns_not_exchanged``        a CU computed by columns is fetched without     10 of 12: all but
                                  the exchange of left and above                  ``reset_edges`` and
                                                                                  ``registers``
+``next_fetch_early``             the sequencer offers the next job's fetch in    9 of 12: all but ``modes``,
+                                 stage E, one cycle sooner                       ``reset_edges`` and
+                                                                                 ``registers``, which hold no
+                                                                                 staged job
 ===============================  ==============================================  ============================
 
 With ``turnaround_extra_cycle`` the turnaround of a job change that waits
@@ -1329,3 +1335,14 @@ were tried in a copy, a fetch seen one cycle late by the sequencer and a
 job's first segment issued one cycle after its start. Both left the largest count at 10 and every run
 passing, so no fault of one added sequencer cycle was found that raises the
 turnaround to 11.
+
+With ``next_fetch_early`` the next fetch clears the fetched edge sums on the
+edge before the staged load takes them (section 8.2). The fetch probe of
+``tests/run_bench.sh`` (Unit Interfaces, section 6) fails each of the 9
+runs, first with ``fetch taken in stage E, which clears the fetched edge
+sums before the staged load``. Sign-off's bench, which runs
+without the probe, fails 8 of them on reconstructed samples and passes
+``backpressure``. The probe's other message, for a fetch taken between a
+staged fetch's pad and its stage E, was seen only in a copy that is not
+kept as a fault, whose sequencer fetched the head job again after its pad.
+The ``splits`` run failed there with ``fetch taken before stage E``.

@@ -127,6 +127,10 @@ fails = "bench"
 patch = "tests/faults/columns_not_exchanged.patch"
 fails = "bench"
 
+[[fault]]
+patch = "tests/faults/next_fetch_early.patch"
+fails = "bench"
+
 # -----------------------------------------------------------------------------
 # Hand-off views, committed in views/ by make handoff
 # -----------------------------------------------------------------------------
