@@ -845,10 +845,9 @@ up to whole sites and rows                     (741 sites by 149       (769 site
 The utilization is counted over the whole outline, keep-out included, and is
 47.0% for both releases. Over the area outside the keep-out it is 48.5%.
 The SRAMs take 19.7% of the outline of release 1.1. The sign-off's
-die-area limit is still release 1.0's ceiling of 53,748.5 um2, which the
-outline of release 1.1 meets with room to spare. It becomes a narrow window
-around 50,021.5 um2 at release 1.1, after the first full pass on the new
-outline and before timing closure starts.
+die-area limit is a window of 50,021.0 to 50,022.0 um2 around that outline.
+It replaced release 1.0's ceiling of 53,748.5 um2 after the first full pass
+on the new outline, before timing closure started.
 
 The layout scripts compute this rule from the netlist that they read, with
 every plain flip-flop at the area of its scan twin and both sides rounded up
@@ -867,27 +866,39 @@ straps on M5 to M7 may cross it.
 ---------------------------
 
 Data flows from west to east, and the units are placed in that order. The
-sketch shows the intended arrangement.
+sketch shows the placement of run C, the closure build of release 1.1
+(``runs/floorplan.png``).
 
 ::
 
-   north                                                          keep-out
-   +------------------+---------------------------+---------+-----------+
-   | descriptor input | line banks 0 to 2         | lanes,  |           |
-   | sequencer        | reference builder,        | IPF     +-----------+
-   |                  | left column               |         | recon-    |
-   +------------------+                           |         | struction,|
-   | residual banks   | reference file and window network   | output    |
-   | 0 to 3           | (center)                            | transpose,|
-   | residual unit    | residual reads, transpose tile      | skid      |
-   +------------------+-------------------------------------+-----------+
-   west: desc_*, res_*     south: reg_*, scan_*, clocks, resets     east: rec_*
+   north                                                           keep-out
+   +-------------+--------------+-----------------+---------------+---------+
+   | sequencer,  | line buffer, | line banks      | output tiles, |/////////|
+   | descriptor  | write queue  | 0 to 2          | sample buffer |/////////|
+   | input       |              |                 +---------------+---------+
+   |             | left column  |                 | edge statistics         |
+   +-------------+------------+-+-----------------+-+----------+------------+
+   | residual banks 0 to 3,   | reference file,     | window   | lanes,     |
+   | residual unit,           | staging array,      | network  | register R |
+   | transpose tiles          | edge sums (center)  |          +------------+
+   |                          |                     |          | residual   |
+   |                          |                     |          | line FIFO  |
+   +--------------------------+---------------------+----------+------------+
+   west: desc_*, res_*      south: rst_n, clk, scan_*, reg_*      east: rec_*
 
-The reference file and window network sit at the center, because all 2,640
-reference bits fan out from there to the lanes every cycle. The lanes lie east
-of them, and reconstruction, the output transpose and the output skid buffer
-at the east edge below the keep-out. The register port and its synchronizers
-sit at the south edge east of the residual banks.
+The reference file and window network hold the center in regions of their
+own, because all 2,640 reference bits fan out from there to the lanes every
+cycle. The lanes stand in the east strip below the keep-out, and the edge
+statistics between them and the keep-out. The residual unit and
+reconstruction are placed freely, and each stands where its own data flow
+takes it (``runs/floorplan_reading.rst``). The residual unit's transpose
+tiles stand beside the residual banks, and its line FIFO and head by the
+lanes in the southeast corner, where the residual add reads them.
+Reconstruction's register R stands among the lanes, its output tiles and the
+sample buffer north of the lanes and west of the keep-out, and its line
+buffer write queue beside the line buffer's input registers in the
+northwest. The register port and the register bank sit at the south edge
+below the window network.
 
 12.4 Macros
 -----------
@@ -1017,8 +1028,8 @@ its first.
 =====================================
 
 The block's two figures of its own, the turnaround between jobs and the
-routing congestion over the window network, are given here for the
-signed-off design.
+routing congestion over the window network, are given here for release 1.1,
+with release 1.0's beside them.
 
 14.1 Turnaround by kind of job change
 -------------------------------------
@@ -1107,28 +1118,35 @@ as does ``turnaround`` alone.
 14.2 Congestion over the window network
 ---------------------------------------
 
-The global route of the signed-off layout (stage ``8_groute`` of
-``make signoff`` at commit d059b7e, and the same figures at release 1.0,
-commit 0d949b8, ``runs/signoff_release.rst``) meets the
-target of section 12.8 over the window network's region, a box from (183.1,
-5.0) to (217.7, 121.1) um. The table gives each layer's demand against its
-full track capacity in that region, the fullest gcell and the share of
-gcells above 85%. The global route has no overflow on any layer over the
-whole die.
+The global route of run C, the closure build of release 1.1 (stage
+``8_groute``, ``runs/closure_1_1.rst``), meets the target of section 12.8
+over the window network's region, a box from (170.9, 5.0) to (210.0, 112.5)
+um. The table gives each layer's demand against its full track capacity in
+that region, the fullest gcell and the share of gcells above 85%. The global
+route has no overflow on any layer over the whole die.
 
 =====  ===========  ========  =======  ===============  ==============  ==========
 Layer  Capacity     Demand    Share    Fullest gcell    at (um)         Above 85%
 =====  ===========  ========  =======  ===============  ==============  ==========
-M2     130,457      22,441    17.2%    75.0%            (185.5, 53.3)   0.00%
-M3     188,636      41,058    21.8%    72.7%            (183.8, 32.8)   0.00%
-M4     140,427      44,464    31.7%    80.0%            (183.3, 27.1)   0.00%
-M5     133,574      20,889    15.6%    66.7%            (185.0, 21.4)   0.00%
+M2     131,588      19,876    15.1%    100.0%           (179.8, 21.4)   0.01%
+M3     195,564      42,881    21.9%    75.0%            (173.0, 33.9)   0.00%
+M4     145,621      41,813    28.7%    87.5%            (173.0, 20.8)   0.05%
+M5     139,308      24,693    17.7%    83.3%            (174.7, 43.6)   0.00%
 =====  ===========  ========  =======  ===============  ==============  ==========
 
-The map of the whole die at release 1.0 is ``runs/congestion_1_0.png``. Its fullest areas lie
-outside the window region, over the reference file's column on M4 and M6
-and on M6 over residual banks 1 and 2 along the south edge
-(``runs/floorplan_dataflow.rst``).
+At release 1.0 the global route of the signed-off layout (``make signoff``
+at commit d059b7e, with the same figures at commit 0d949b8,
+``runs/signoff_release.rst``) met the same target over that outline's
+window region, (183.1, 5.0) to (217.7, 121.1) um, with shares of 17.2%,
+21.8%, 31.7% and 15.6% on M2 to M5 and no overflow.
+
+The map of the whole die for run C is ``runs/congestion.png``, and that of
+release 1.0 ``runs/congestion_1_0.png``. In run C the fullest ground lies
+outside the region or on its west edge. Read from the map in 10 um squares,
+M2 to M5 are fullest along the seam between the reference and window
+regions, from x = 160 to 180 um in the south 60 um, with up to 62% of the M4
+tracks taken. M6 is fullest over the residual banks along the south edge,
+with up to 87%, and M3 reaches 56% at the seam and 54% over the line banks.
 
 15 Verification
 ===============
