@@ -27,6 +27,13 @@ picture that contains a PCM CU must be reconstructed elsewhere as a whole.
 The ports, formats and registers are specified in the Interface
 Specification, and the block's sizes and budgets in the Block Specification.
 
+These notes describe release 1.1 (RTL commit 4b578e4). Its layout figures
+come from run C, the closure build of release 1.1 (``runs/closure_1_1.rst``),
+and its power, drop and timing figures from the sign-off command's run on
+that build. Release 1.1 keeps the ports, register map, port budgets and
+constraints of release 1.0 and changes the outline, the pin positions and the
+keep-out. Section 8 lists the changes that the SoC must act on.
+
 2 Clocks and resets
 ===================
 
@@ -47,24 +54,24 @@ Port         ``func``     ``shift``   Source
 
 In scan shift ``scan_en`` is held at 1 and both clocks run at 200 MHz. The
 clock trees are built inside the block. The SoC balances its own clock to the
-mean arrival at the block's port registers, which the table gives for the
-signed-off layout (``runs/signoff_release.rst``, port register report).
+mean arrival at the block's port registers, which the table gives for run C
+(port register report of the final layout, ``clock_skew_final_irec.txt``).
 
 ===========  ==========  =============  ===========================
 Clock        Corner      Port           Skew of the port registers
                          registers      from their mean
 ===========  ==========  =============  ===========================
-``clk``      SS          300.2 ps       within 7.0 ps
-``clk``      FF          175.7 ps       within 4.5 ps
-``reg_clk``  SS          89.5 ps        within 1.4 ps
-``reg_clk``  FF          53.4 ps        within 1.5 ps
+``clk``      SS          297.0 ps       within 6.0 ps
+``clk``      FF          173.7 ps       within 5.8 ps
+``reg_clk``  SS          64.6 ps        within 0.7 ps
+``reg_clk``  FF          39.0 ps        within 0.6 ps
 ===========  ==========  =============  ===========================
 
 Each SRAM is clocked ahead of the registers that feed it, so that its 50 ps
 input hold is met without a buffer on every pin (Block Specification,
-section 11.4). The lead is 44.6 to 64.4 ps at SS and 26.2 to 35.1 ps at FF
-over the seven macros. The SoC sees no SRAM pin, so the lead needs no action
-at the top.
+section 11.4). In run C the lead is 48.4 to 57.4 ps at SS and 27.4 to
+30.8 ps at FF over the seven macros. The SoC sees no SRAM pin, so the lead
+needs no action at the top.
 
 2.2 Resets and their order
 --------------------------
@@ -175,24 +182,35 @@ abandoned or dropped.
 5.1 Outline and pins
 --------------------
 
-The block is a rectangle of 259.200 x 207.360 um (53,748 um2), long side west
-to east, fixed at RTL freeze. Its 411 signal pins lie on three edges as the
-table shows, on M4 on the west and east edges and on M5 on the south edge.
-The north edge has none.
+The block is a rectangle of 250.020 x 200.070 um (50,021.5 um2), long side
+west to east, fixed at the RTL freeze of release 1.1. Its 411 signal pins lie
+on three edges as the table shows, on M4 on the west and east edges and on M5
+on the south edge. The north edge has none. The span is that of the pin
+centres in run C's LEF, measured along the edge from the block's southwest
+corner.
 
-=========  ==============================================  =====  =====  ====================
-Edge       Ports                                           Pins   Layer  Neighbor
-=========  ==============================================  =====  =====  ====================
-west       ``desc_*`` (64 data, valid, ready)              66     M4     parser
-west       ``res_*`` (128 data, ``res_first``, 4 picture,  135    M4     transform
+=========  ==============================================  =====  =====  ===================  ==============
+Edge       Ports                                           Pins   Layer  Span (um)            Neighbor
+=========  ==============================================  =====  =====  ===================  ==============
+west       ``desc_*`` (64 data, valid, ready)              66     M4     y 96.204 to 105.036  parser
+west       ``res_*`` (128 data, ``res_first``, 4 picture,  135    M4     y 86.028 to 104.364  transform
            valid, ready)
-east       ``rec_*`` (96 data, valid, ready), below the    98     M4     deblocking
-           keep-out
-south      ``clk``, ``rst_n``                              2      M5     clock and reset
-south      ``reg_*`` (clock, reset, request, write, 8      77     M5     register bus
-           address, 32 write data, 32 read data, ack)
-south      ``scan_*`` (enable, 16 in, 16 out)              33     M5     test
-=========  ==============================================  =====  =====  ====================
+east       ``rec_*`` (96 data, valid, ready), below the    98     M4     y 113.676 to         deblocking
+           keep-out                                                      146.892
+south      ``rst_n``                                       1      M5     x 93.516             reset
+south      ``clk``                                         1      M5     x 133.452            clock
+south      ``scan_*`` (enable, 16 in, 16 out)              33     M5     x 165.132 to         test
+                                                                         180.684
+south      ``reg_*`` (clock, reset, request, write, 8      77     M5     x 171.948 to         register bus
+           address, 32 write data, 32 read data, ack)                    189.996
+=========  ==============================================  =====  =====  ===================  ==============
+
+The spans leave out the four inputs that the block ignores
+(``desc_data[61:60]`` and ``reg_addr[1:0]``, Interface Specification,
+sections 2 and 3). ``desc_data[61:60]`` lie at y = 198.540 and 198.636 um,
+at the north end of the west edge, and ``reg_addr[1:0]`` at x = 93.612 and
+248.364 um on the south edge. They have no timing arcs, so the SoC can tie
+them at the pin rather than route its buses to them.
 
 5.2 Port budgets
 ----------------
@@ -223,38 +241,42 @@ layout (section 6.2).
 5.3 Keep-out
 ------------
 
-A square at the northeast corner, from (217.674, 165.780) to the corner at
-(259.200, 207.360) um, is left for the SoC's process and thermal monitor. The
-block places no cells there and no metal below M5, and its LEF leaves M1 to
-M4 open over the square. The monitor and its wiring may be placed there on
-M1 to M4, reached from the north or the east edge. The block's M5 to M7
-routes and its M7 supply straps cross the square, so the SoC must not use M5
-to M7 there.
+A square at the northeast corner, from (210.006, 159.840) to the corner at
+(250.020, 200.070) um, is left for the SoC's process and thermal monitor. It
+is 40.014 x 40.230 um, one fifth of the block's height rounded up to whole
+sites and rows. The block places no cells there and no metal below M5, and
+its LEF leaves M1 to M4 open over the square. The monitor and its wiring may
+be placed there on M1 to M4, reached from the north or the east edge. The
+block's M5 to M7 routes and its M7 supply straps cross the square, so the
+SoC must not use M5 to M7 there. The highest ``rec_*`` pin is 12.948 um
+below the square, against 32.904 um at release 1.0, so the deblocking
+channel and the monitor's wiring from the east now run close together.
 
 5.4 Power
 ---------
 
 The block has one supply pair, VDD and VSS, at 0.7 V nominal. Its supply pins
-are straps on M7 that run north to south over the whole height, 0.544 um
-wide, VDD and VSS alternating with 10.8 um between straps of one net. M8 and
-M9 are left to the SoC, whose grid lands on the M7 straps with vias at every
-crossing. The block's own static drop must stay within 3% of the supply on
-each rail, measured from the M7 pins. The drops of the block and of the SoC's
-grid add, so the SoC must keep its own drop to the M7 pins within the share
-that its budget leaves.
+are straps on M7 that run north to south over the whole height, 23 for each
+net, 0.544 um wide, VDD and VSS alternating with 10.8 um between straps of
+one net. The first VSS strap starts at x = 1.728 um and the first VDD strap
+at x = 2.432 um. M8 and M9 are left to the SoC, whose grid lands on the M7
+straps with vias at every crossing. The block's own static drop must stay
+within 3% of the supply on each rail, measured from the M7 pins. The drops of
+the block and of the SoC's grid add, so the SoC must keep its own drop to the
+M7 pins within the share that its budget leaves.
 
-The table gives the power figures of the signed-off layout at TT
-(``runs/signoff_release.rst``). Power comes from the activity of the bench
-run ``workload``.
+The table gives the power figures of run C at TT from the sign-off command's
+run on it. Power comes from the activity of the bench run ``workload``.
 
-=====================================  ===========
+=====================================  ====================
 Figure                                 Value
-=====================================  ===========
-Total power, ``workload`` at TT        69.5 mW
+=====================================  ====================
+Total power, ``workload`` at TT        66.5 mW
 of which the seven SRAMs               50.2 mW
-Leakage at TT                          1.13 mW
-Static drop, from the M7 pins          0.72% (5.0 mV)
-=====================================  ===========
+Leakage at TT                          1.01 mW
+Static drop, VDD, from the M7 pins     0.67% (4.7 mV)
+Static drop, VSS, from the M7 pins     0.65% (4.6 mV)
+=====================================  ====================
 
 5.5 Scan
 --------
@@ -262,25 +284,27 @@ Static drop, from the M7 pins          0.72% (5.0 mV)
 Scan is full, with 16 chains. Each ``scan_in`` port passes through an AND gate
 with ``scan_en`` before its chain, and each chain reaches its ``scan_out``
 port through another, so the scan ports are quiet in ``func``. Clock gates
-pass the clock while ``scan_en`` is 1. The chains of the signed-off layout
-are listed below.
+pass the clock while ``scan_en`` is 1. The chains of run C
+(``final/scan_chains.txt``) are listed below.
 
 ===========  ===========  ===========================
 Chains       Clock        Flip-flops in each chain
 ===========  ===========  ===========================
-0 to 14      ``clk``      1,432 or 1,433 (21,484 in all)
+0 to 14      ``clk``      1,458 or 1,459 (21,877 in all)
 15           ``reg_clk``  80
 ===========  ===========  ===========================
 
-A shift takes 1,433 cycles of both clocks at 200 MHz. No chain crosses a
-clock domain, so no lockup latch is needed.
+A shift takes 1,459 cycles of both clocks at 200 MHz. No chain crosses a
+clock domain, so no lockup latch is needed. The scan shift simulation of run
+C's final netlist shifted 128 bits through every chain in 1,587 cycles with
+no mismatch.
 
 5.6 Threshold voltages
 ----------------------
 
-The block mixes three threshold flavours. Of its 103,335 placed cells,
-18,026 are LVT, 65,845 RVT and 19,464 SLVT (18.8%, against a limit of 32%).
-The SRAMs have one flavour only.
+The block mixes three threshold flavours. Of the 81,988 placed cells of run
+C's final DEF, 14,883 are LVT, 58,954 RVT and 8,151 SLVT (9.9%, against a
+limit of 32%). The SRAMs have one flavour only.
 
 6 Views
 =======
@@ -292,29 +316,31 @@ The SRAMs have one flavour only.
 abstract, Liberty models at SS and FF, the netlist, its parasitics (SPEF) and
 the constraints of both modes. The LEF and the two Liberty models are
 committed in ``views/``, and sign-off compares them with the ones that each
-run builds. The GDS, netlist, SPEF and databases are build results only.
+run builds. The committed views are those of run C, byte for byte. The GDS,
+netlist, SPEF and databases are build results only.
 
 6.2 What was read from the views
 --------------------------------
 
-``scripts/read_views.py`` reads the committed views as the SoC would, and
+``scripts/read_views.py`` reads the views as the SoC would, and
 ``make signoff`` runs it as ``make check-views``. It read the following from
-the views of the signed-off layout (``runs/signoff_release.rst``).
+the views of run C.
 
-* The LEF gives a block of 259.2 x 207.36 um, equal to the layout's outline,
+* The LEF gives a block of 250.02 x 200.07 um, equal to the layout's outline,
   with the 411 signal pins of section 5.1 on their edges and layers.
 * The obstructions cover M1 to M7 over the whole block except the keep-out,
   which is open on M1 to M4. The layout tool writes the abstract with every
   used layer blocked whole, and ``make views`` cuts the keep-out out of M1 to
   M4 (``scripts/abstract_lef.py``).
-* VDD and VSS are pins on M7 alone, 24 straps each of 0.544 um. The cell rails
+* VDD and VSS are pins on M7 alone, 23 straps each of 0.544 um. The cell rails
   and the grid's lower stripes lie under the obstructions and are not pins.
 * Each Liberty model holds every signal pin of the LEF. ``clk`` and
-  ``reg_clk`` carry their insertion delay, at SS 208.6 to 315.8 ps for
-  ``clk`` and 73.3 to 79.6 ps for ``reg_clk``. Every data input has setup and
-  hold arcs and every output a clock-to-output arc to its own clock, the
-  ``reg_*`` ports to ``reg_clk`` and the rest to ``clk``. The four unread
-  inputs (``desc_data[61:60]``, ``reg_addr[1:0]``) have no arcs.
+  ``reg_clk`` carry their insertion delay, at SS 214.2 to 303.1 ps for
+  ``clk`` and 53.9 to 58.9 ps for ``reg_clk``, and at FF 135.8 to 181.2 ps
+  and 35.3 to 38.3 ps. Every data input has setup and hold arcs and every
+  output a clock-to-output arc to its own clock, the ``reg_*`` ports to
+  ``reg_clk`` and the rest to ``clk``. The four ignored inputs
+  (``desc_data[61:60]``, ``reg_addr[1:0]``) have no arcs.
 
 The table gives the worst margins against the budgets of section 5.2, with
 20 ps transitions at the clock and data pins and 10 fF loads, and the port
@@ -324,32 +350,68 @@ model and hold from the FF model.
 ==================  =====  ============  ===========
 Ports               Pins   Setup (ps)    Hold (ps)
 ==================  =====  ============  ===========
-``desc_*`` inputs   65     148.7         48.1
-``desc_ready``      1      284.3         66.0
-``res_*`` inputs    134    159.2         45.2
-``res_ready``       1      300.0         72.0
-``rec_*`` outputs   97     282.4         44.8
-``rec_ready``       1      106.0         52.4
-``rst_n``           1      177.2         28.1
-``reg_*`` inputs    43     2,799.1       26.6
-``reg_*`` outputs   33     2,647.0       59.5
+``desc_*`` inputs   65     146.3         48.0
+``desc_ready``      1      268.1         72.1
+``res_*`` inputs    134    155.0         49.8
+``res_ready``       1      312.4         70.4
+``rec_*`` outputs   97     248.7         51.2
+``rec_ready``       1      108.1         44.7
+``rst_n``           1      82.3          47.3
+``reg_*`` inputs    43     2,814.5       20.8
+``reg_*`` outputs   33     2,754.9       61.5
 ==================  =====  ============  ===========
 
-Before the layout kept its 12 ps of margin at the inputs, the FF model read
--1.0 ps of hold at ``reg_req`` and -2.3 ps at ``reg_rst_n``, while flat timing
-of the same layout gave them +9.3 ps or more. The model is that much more
-pessimistic at the ports, so the SoC should judge port hold on the model with
-this in mind, or on flat timing.
+``rst_n`` has the least setup margin of the core ports. Its pin is on the
+south edge, and in run C it reaches the descriptor and residual skid buffers
+at the west edge and the sample buffer beside the keep-out through a
+buffered net that crosses the die.
+
+At release 1.0, before the layout kept its 12 ps of margin at the inputs,
+the FF model read -1.0 ps of hold at ``reg_req`` and -2.3 ps at
+``reg_rst_n``, while flat timing of the same layout gave them +9.3 ps or
+more. The model is that much more pessimistic at the ports, so the SoC should
+judge port hold on the model with this in mind, or on flat timing.
 
 Not read from the views: the GDS (which sign-off checks), the shift mode's
 port timing, and timing at other transitions and loads.
 
-7 Limits of the sign-off
-========================
+7 Sign-off and its limits
+==========================
 
-The block is signed off by the project's sign-off command at SS, TT and FF in
-both modes. These parts of it are estimates or partial, and the SoC should
-know them.
+Release 1.0 is signed off (``runs/signoff_release.rst``). Release 1.1 is
+not signed off yet. The sign-off command's run on run C
+(``runs/closure_1_1.rst``) ended as follows.
+
+::
+
+  SIGNOFF FAIL irec (not signed off): 28 passed; failed: record; open: rebuilt; not applicable: lock, frozen, antenna, levels
+
+Every check of the function, logic, layout, timing, power and drop passed.
+``record`` failed because the run wrote its figures into the record instead
+of comparing them, and the pending list still held the row that kept
+``record`` open, which the command fails when nothing fails under it.
+``rebuilt`` stayed open because the checkout that the run used still held
+release 1.0's views, and the views of run C were committed to ``views/``
+after it. Its FF model was also written only after the run had started, so
+the run found no built FF model to compare. The locked limits were not found
+beside that checkout, so the lock comparison did not run.
+
+The table gives the worst slack of that run in each mode and corner, on
+sign-off's own extraction with 5% OCV. TNS is 0 in every mode and corner.
+
+=======  ======  ==============  ==============
+Mode     Corner  Setup           Hold
+=======  ======  ==============  ==============
+func     SS      +28.8 ps        +24.6 ps
+func     TT      +189.8 ps       +12.9 ps
+func     FF      +244.7 ps       +5.9 ps
+shift    SS      +197.7 ps       +24.6 ps
+shift    TT      +428.2 ps       +12.9 ps
+shift    FF      +556.1 ps       +5.9 ps
+=======  ======  ==============  ==============
+
+The sign-off command runs at SS, TT and FF in both modes. These parts of it
+are estimates or partial, and the SoC should know them.
 
 * The SRAM has a typical view only. Its timing carries a 10% derate at every
   corner, and every figure that involves it (SRAM paths, the clock lead, the
@@ -359,9 +421,149 @@ know them.
 * LVS traces the connectivity of the layout against the netlist. There is no
   LVS deck of the kit for it.
 * The comparison of the RTL with the netlist is made with ``scan_en`` at 0,
-  so the scan outputs are not compared, and it is not a full proof: 1,118 of
-  65,749 compare points, products of the lanes' edge filter, rest on 20,000
-  random cycles.
+  so the scan outputs are not compared, and it is not a full proof: 686 of
+  66,928 compare points, among them products of the lanes' edge filter,
+  rest on 64 random runs of 20,000 cycles.
 * Power is computed from the activity of a simulation without cell delays,
   so glitch power is left out, and the static drop is taken with ideal
   supplies at the M7 pins.
+
+8 Changes from release 1.0
+==========================
+
+Release 1.1 recovers area in the RTL at the same function, throughput and
+turnaround (Block Specification, section 4.1), and its outline is fixed
+smaller at the same 47% rule. The ports, their function, the register map,
+the port budgets, the supply and the constraints of both modes are
+unchanged. The release 1.0 figures below are those of commit 0d949b8
+(``runs/signoff_release.rst``), with pin positions from its LEF
+(``views/irec.lef`` at that commit) and port timing read from its two
+Liberty models with the same script and the port register latencies of its
+layout. The release 1.1 figures are those of run C and of sign-off's run on
+it.
+
+8.1 Outline, pins and keep-out
+------------------------------
+
+The table compares the footprint, the pin spans by edge and layer and the
+keep-out. Positions are measured from the block's southwest corner.
+
+===================================  ============================  ============================
+Figure                               Release 1.0                   Release 1.1, run C
+===================================  ============================  ============================
+Outline                              259.200 x 207.360 um          250.020 x 200.070 um
+Area                                 53,747.7 um2                  50,021.5 um2
+Keep-out                             (217.674, 165.780) to         (210.006, 159.840) to
+                                     (259.200, 207.360) um         (250.020, 200.070) um
+Keep-out size                        41.526 x 41.580 um            40.014 x 40.230 um
+West, M4, ``res_*``                  y 86.028 to 103.116           y 86.028 to 104.364
+West, M4, ``desc_*``                 y 96.300 to 105.324           y 96.204 to 105.036
+West, M4, ``desc_data[61:60]``       y 205.068, 205.164            y 198.540, 198.636
+East, M4, ``rec_*``                  y 97.356 to 132.876           y 113.676 to 146.892
+East, space from ``rec_*`` to the    32.904 um                     12.948 um
+keep-out
+South, M5, ``rst_n``                 x 93.516                      x 93.516
+South, M5, ``clk``                   x 101.100                     x 133.452
+South, M5, ``reg_*``                 x 104.172 to 112.044          x 171.948 to 189.996
+South, M5, ``reg_addr[1:0]``         x 93.612, 93.708              x 93.612, 248.364
+South, M5, ``scan_in`` and           x 124.332 to 134.796          x 165.132 to 171.756
+``scan_out``
+South, M5, ``scan_en``               x 164.364                     x 180.684
+M7 supply straps                     24 a net, VSS from x 1.728,   23 a net, VSS from x 1.728,
+                                     VDD from x 2.432              VDD from x 2.432
+===================================  ============================  ============================
+
+8.2 Clocks and port timing
+--------------------------
+
+The next table compares the clock figures of section 2.1 and the insertion
+delays that the two Liberty models carry.
+
+===================================  ============================  ============================
+Figure                               Release 1.0                   Release 1.1, run C
+===================================  ============================  ============================
+``clk`` port registers, SS / FF      300.2 / 175.7 ps              297.0 / 173.7 ps
+``clk`` port register skew, SS / FF  within 7.0 / 4.5 ps           within 6.0 / 5.8 ps
+``reg_clk`` port registers, SS / FF  89.5 / 53.4 ps                64.6 / 39.0 ps
+``reg_clk`` port register skew,      within 1.4 / 1.5 ps           within 0.7 / 0.6 ps
+SS / FF
+``clk`` insertion, SS model          208.6 to 315.8 ps             214.2 to 303.1 ps
+``clk`` insertion, FF model          131.1 to 195.4 ps             135.8 to 181.2 ps
+``reg_clk`` insertion, SS model      73.3 to 79.6 ps               53.9 to 58.9 ps
+``reg_clk`` insertion, FF model      46.4 to 51.5 ps               35.3 to 38.3 ps
+SRAM clock lead, SS / FF             44.6 to 64.4 / 26.2 to        48.4 to 57.4 / 27.4 to
+                                     35.1 ps                       30.8 ps
+===================================  ============================  ============================
+
+The port margins of section 6.2 compare as follows, setup from the SS model
+and hold from the FF model, in ps.
+
+==================  =====  ==============  ==============  ==============  ==============
+Ports               Pins   Setup, 1.0      Setup, 1.1      Hold, 1.0       Hold, 1.1
+==================  =====  ==============  ==============  ==============  ==============
+``desc_*`` inputs   65     148.7           146.3           48.1            48.0
+``desc_ready``      1      284.3           268.1           66.0            72.1
+``res_*`` inputs    134    159.2           155.0           45.2            49.8
+``res_ready``       1      300.0           312.4           72.0            70.4
+``rec_*`` outputs   97     282.4           248.7           44.8            51.2
+``rec_ready``       1      106.0           108.1           52.4            44.7
+``rst_n``           1      177.2           82.3            28.1            47.3
+``reg_*`` inputs    43     2,799.1         2,814.5         26.6            20.8
+``reg_*`` outputs   33     2,647.0         2,754.9         59.5            61.5
+==================  =====  ==============  ==============  ==============  ==============
+
+8.3 Power, drop and sign-off timing
+-----------------------------------
+
+The table compares the power and drop figures of section 5.4 at TT on the
+``workload`` run, and the worst slacks of section 7, with release 1.0's
+from its release run.
+
+===================================  ============================  ============================
+Figure                               Release 1.0                   Release 1.1, run C
+===================================  ============================  ============================
+Total power                          69.5 mW                       66.5 mW
+of which the seven SRAMs             50.2 mW                       50.2 mW
+Leakage                              1.13 mW                       1.01 mW
+Static drop, VDD                     0.72% (5.0 mV), worst rail    0.67% (4.7 mV)
+Static drop, VSS                                                   0.65% (4.6 mV)
+Setup, ``func``, SS                  +19.2 ps                      +28.8 ps
+Hold, ``func``, FF                   +4.8 ps                       +5.9 ps
+Hold, ``shift``, FF                  +2.3 ps                       +5.9 ps
+===================================  ============================  ============================
+
+The logic takes 3.0 mW less on the same workload, and the SRAMs the same.
+Release 1.0's record gives one drop figure, that of the worse rail. The
+SRAMs' share rests on their typical-only view, so the power and drop figures
+are estimates.
+
+8.4 What the SoC must change
+----------------------------
+
+* Floorplan. The macro is 9.180 um narrower and 7.290 um lower, and
+  3,726.2 um2 smaller. Where the SoC keeps the southwest corner in place,
+  the west edge and its stream pins stay within 1.3 um of release 1.0's,
+  and the east and north edges move in. The ignored ``desc_data[61:60]``
+  lie 6.5 um lower than before.
+* East pins. The ``rec_*`` pins move 16.3 um up at their lower end and
+  14.0 um at their upper end, to y = 113.676 to 146.892 um. The channel to
+  deblocking must be aligned again.
+* South pins. The register bus moves 68 to 78 um east, to x = 171.948 to
+  189.996 um, ``clk`` 32.4 um east, ``scan_in`` and ``scan_out`` 37 to
+  41 um east and ``scan_en`` 16.3 um east. The ignored ``reg_addr[1]`` now
+  lies at x = 248.364 um, near the southeast corner, where it is best tied
+  at the pin. ``rst_n`` and ``reg_addr[0]`` keep their places.
+* Keep-out. The square moves with the northeast corner, and its southwest
+  corner is now at (210.006, 159.840) um. It is 1.512 um narrower and 1.350 um
+  lower, so the monitor and its wiring must fit 40.014 x 40.230 um.
+* Power grid. The M7 straps keep their width, pitch and offset from the west
+  edge, with one strap fewer for each net. The SoC's M8 stripes land on the
+  same pattern, and the last pair ends at x = 240.576 um.
+* Clocks. The SoC must balance ``reg_clk`` to its new mean arrival at the
+  port registers, 24.9 ps earlier at SS and 14.4 ps earlier at FF than at
+  release 1.0. The mean arrival of ``clk`` moves by 3.2 ps at SS and 2.0 ps
+  at FF.
+* Timing. The budgets and constraints do not change, and every port keeps a
+  positive margin in both models. ``rst_n`` has 82.3 ps of setup margin
+  against 177.2 ps, so the reset driver in the SoC has less room than
+  before.
