@@ -17,7 +17,11 @@ route's in tracks, and DRC counts the router's violations. Area is the cell
 and SRAM area of the stage. A dash marks a figure that the stage does not
 produce yet. The placement trials of `floorplan_read`_ ran the flow's
 placement scripts with regions of their own on the scan netlist of
-`pass_1_1`_ (B).
+`pass_1_1`_ (B). The trials 1 to 3 of `closure_1_1`_ are builds of the
+flow with a change that run C then kept or dropped: the stitch ordered by
+the whole tree (1), by its trunk (2), and a setup margin at global route
+(3). Trial 2's sign-off figures are of ``--only slack``, and trial 1's are
+the flow's own.
 
 ======================  ==========  ===========  ==========  =========  ======  ========  ===  ===========
 Run                     RTL         Stage        WNS (ps)    TNS (ns)   Hold    Overflow  DRC  Area (um2)
@@ -48,6 +52,11 @@ Run                     RTL         Stage        WNS (ps)    TNS (ns)   Hold    
 `pass_1_1`_ (B)         4b578e4     sign-off     +23.9       0.0        +3.2    0         0    24,570
 `floorplan_read`_ (U)   4b578e4     placement    +32.6       0.0        --      --        --   24,267
 `floorplan_read`_ (C)   4b578e4     placement    +12.2       0.0        --      --        --   24,256
+`closure_1_1`_ (1)      4b578e4     ECO          +12.5       0.0        +2.7    0         0    24,714
+`closure_1_1`_ (2)      4b578e4     sign-off     +17.0       0.0        +4.8    0         0    24,711
+`closure_1_1`_ (3)      4b578e4     global       +22.8       0.0        +1.5    1         --   --
+                                    route
+`closure_1_1`_ (C)      4b578e4     sign-off     +28.8       0.0        +5.9    0         0    24,717
 ======================  ==========  ===========  ==========  =========  ======  ========  ===  ===========
 
 .. _synth_first: synth_first.rst
@@ -67,3 +76,4 @@ Run                     RTL         Stage        WNS (ps)    TNS (ns)   Hold    
 .. _area_study: area_study.rst
 .. _pass_1_1: pass_1_1.rst
 .. _floorplan_read: floorplan_reading.rst
+.. _closure_1_1: closure_1_1.rst
