@@ -7,37 +7,119 @@ and streams the reconstructed samples to deblocking. It is hardened as one
 flat ASAP7 macro at 1.125 GHz with seven SRAM macros. The lane count of 4
 follows the trial synthesis (`runs/place_lanes4.rst`).
 
-![Routed layout of irec at release 1.0](runs/layout.png)
+![Routed layout of irec at release 1.1](runs/layout.png)
 
-![Placed cells of irec by unit, with the macros, keep-out, pins and the regions of the edge statistics, reference file and window network](runs/floorplan.png)
+![Placed cells of irec by unit at release 1.1, with the macros, keep-out, pins and the regions of the reference file and window network](runs/floorplan.png)
 
-Both pictures are of release 1.0, the signed-off design. The second, drawn
-from the placed database by `make layout_picture`, shows the placement
+Both pictures are of release 1.1, drawn by `make layout_picture` from the
+closure build (run C, `runs/closure_1_1.rst`). The second shows the placement
 against the data flow: line banks on the north edge, the residual banks in
-the southwest, and the edge statistics, reference file and window network in
-their columns, with the lanes and reconstruction to the east. The first full
-pass of release 1.1 on its smaller outline is pictured in
-`runs/pass_1_1_layout.png` and `runs/pass_1_1_floorplan.png`.
+the southwest, the reference file and window network in their columns, and
+the lanes, edge statistics and reconstruction to the east
+(`runs/floorplan_reading.rst` gives which registers sit where and why).
+Release 1.0's pictures are kept as `runs/layout_1_0.png`,
+`runs/floorplan_1_0.png` and `runs/congestion_1_0.png`.
 
 ## Targets
 
 The table lists the targets of the specification against the figures of
-release 1.0, commit 0d949b8, with the run in `runs/` that gave each.
+release 1.1, with the run in `runs/` that gave each. Run C is the closure
+build of release 1.1 (`runs/closure_1_1.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass, pending list empty | signoff_release |
-| Setup at SS, 0.63 V, 100 C, 1.125 GHz, `func` | slack of 0 or more | +19.2 ps, TNS 0 | signoff_release |
-| Hold at SS, TT and FF, both modes | slack of 0 or more | +2.3 ps (`shift`, FF), +4.8 ps (`func`, FF) | signoff_release |
-| Subpartition turnaround | at most 10 cycles | 10 cycles, case `turnaround` | bench run `workload` |
-| 32x32 CU without split | at most 1024 / lanes cycles (256) | 255 cycles | bench run `workload` |
-| 16x16 CU in four 16x4 parts | at most 256 / lanes + 40 cycles (104) | 91 cycles | bench run `workload` |
-| Global routing over the window network | no overflow, demand at most 85% of the window region's tracks on M2 to M5 | no overflow; M2 17.2%, M3 21.8%, M4 31.7%, M5 15.6% | signoff_release |
-| Outline | 53,747.0 to 53,748.5 um2 | 259.200 x 207.360 um, 53,747.7 um2 | signoff_release |
-| Port registers from the mean clock arrival | within 30 ps | within 7.0 ps | signoff_release |
-| Static IR drop | at most 3% on each rail | 0.72%, an estimate (typical-only SRAM view) | signoff_release |
-| SLVT share | at most 32% of cells | 18.8% of 103,335 cells | signoff_release |
-| Placed cells | about 50,000 | 103,335 in the final DEF, 89,486 synthesized | signoff_release |
+| Sign-off | SIGNOFF PASS | every check of the function, logic, layout and timing passes; the release run follows | closure_1_1, run C |
+| Setup at SS, 0.63 V, 100 C, 1.125 GHz, `func` | slack of 0 or more | +28.8 ps, TNS 0 | closure_1_1, run C |
+| Hold at SS, TT and FF, both modes | slack of 0 or more | +5.9 ps (FF, both modes) | closure_1_1, run C |
+| Subpartition turnaround | at most 10 cycles | 10 cycles, case `turnaround_kinds` | bench run `workload` in run C's sign-off |
+| 32x32 CU without split | at most 1024 / lanes cycles (256) | 255 cycles | bench run `workload` in run C's sign-off |
+| 16x16 CU in four 16x4 parts | at most 256 / lanes + 40 cycles (104) | 91 cycles | bench run `workload` in run C's sign-off |
+| Global routing over the window network | no overflow, demand at most 85% of the window region's tracks on M2 to M5 | no overflow; M2 15.1%, M3 21.9%, M4 28.7%, M5 17.7% | closure_1_1, run C |
+| Outline | 50,021.0 to 50,022.0 um2 | 250.020 x 200.070 um, 50,021.5 um2 | closure_1_1, run C |
+| Port registers from the mean clock arrival | within 30 ps | within 6.0 ps | closure_1_1, run C |
+| Static IR drop | at most 3% on each rail | 0.67%, an estimate (typical-only SRAM view) | closure_1_1, run C |
+| SLVT share | at most 32% of cells | 9.9% of 81,988 cells | closure_1_1, run C |
+| Placed cells | about 50,000 | 81,988 in the final DEF, 72,080 synthesized | closure_1_1, run C |
+
+The specification's estimate of about 50,000 placed cells is not met. The
+built block holds 81,988 placed cells, of which 72,080 come from synthesis
+and the rest from scan, the clock trees and timing repair. The area study
+(`runs/area_study.rst`) gives where they lie: the reference builder with its
+running sums (19,151 synthesized cells), the four lanes (8,170), the
+residual unit (7,222), the window network (6,849), the sequencer (6,514)
+and the edge statistics (5,564) hold most of it, and each function that
+they hold is one that a mode or a job shape uses.
+
+## Release 1.1
+
+Release 1.1 recovers area in the units that each job uses for a few cycles,
+at the same function, throughput, turnaround and timing. Its RTL is frozen
+at 4b578e4 and its outline at 8182116 (next section), and the locked limits
+hold the outline as a window of 50,021.0 to 50,022.0 um2. It was closed on
+that outline by three changes to the flow, each made at the cause that the
+first full pass showed (`runs/pass_1_1.rst`, run B, and `runs/closure_1_1.rst`):
+
+- Scan chains are ordered by the clock tree's trunk (ec6e73e). Run B's
+  worst hold path, a scan link into residual bank 2's read register at +3.2
+  ps at FF, joined two branches that part at the root buffer, so sign-off's
+  derate applied to both whole branches.
+- Scan inputs under 10 ps of hold at global route get one delay cell
+  (ad9a087), because a scan link's hold rests on clock skew alone and
+  sign-off read such links up to 4.5 ps worse than the flow.
+- The ECO on the routed wires ends with a setup pass that changes threshold
+  flavours only, to 25 ps (a3a7486), because repair stops at its own zero
+  and the routed setup landed anywhere from +12 to +18 ps between builds.
+
+No RTL changed after the freeze. The running sums' reliance on the
+sequencer's fetch order is now guarded by a probe in every bench run of
+`tests/run_bench.sh`, and a sequencer that fetches one cycle sooner is a
+planted fault (`tests/faults/next_fetch_early.patch`). Reconstruction's line
+buffer write queue, which no traffic at the ports fills, has a unit test
+that fills it and kills both open mutants of the second draw
+(`tests/unit/periphery/write_queue_tb.sv`, `make unit-write-queue`).
+
+The hand-off views in `views/` are release 1.1's, written by `make handoff`
+from run C, and `runs/signoff.csv` holds run C's figures, written by
+`--record`. Run C's sign-off passed every check of the function, logic,
+layout and timing. The hand-off LEF and Liberty models equal those that run
+C built, and the pending list is empty.
+
+The table compares the two releases.
+
+| Figure | Release 1.0 (0d949b8) | Release 1.1 | Run for 1.1 |
+|---|---|---|---|
+| Synthesized cells at 4 lanes | 89,493 (1.0's RTL resynthesized) | 72,087 | area_study |
+| Edge statistics, reference builder, window, lanes | 18,229, 16,824, 9,198, 8,700 cells | 5,564, 19,151, 6,849, 8,170 cells | area_study |
+| Sequencer, residual, reconstruction, left column, line buffer | 7,919, 6,951, 5,403, 4,900, 3,809 cells | 6,514, 7,222, 5,317, 2,844, 3,759 cells | area_study |
+| Placed cells | 103,335 | 81,988 | closure_1_1, run C |
+| Cell area, SRAM area | 16,740 um2, 9,831.4 um2 | 14,701 um2, 9,831.4 um2 | closure_1_1, run C |
+| Outline | 259.200 x 207.360 um, 53,747.7 um2 | 250.020 x 200.070 um, 50,021.5 um2 | closure_1_1, run C |
+| Power at TT on the workload, an estimate | 69.5 mW | 66.5 mW | closure_1_1, run C |
+| Setup, `func`, SS / TT / FF | +19.2 / +188.5 / +235.9 ps | +28.8 / +189.8 / +244.7 ps | closure_1_1, run C |
+| Hold, `func`, SS / TT / FF | +15.4 / +12.3 / +4.8 ps | +24.6 / +12.9 / +5.9 ps | closure_1_1, run C |
+| Setup, `shift`, SS / TT / FF | +256.9 / +468.4 / +584.3 ps | +197.7 / +428.2 / +556.1 ps | closure_1_1, run C |
+| Hold, `shift`, SS / TT / FF | +15.4 / +9.9 / +2.3 ps | +24.6 / +12.9 / +5.9 ps | closure_1_1, run C |
+| Turnaround by kind of job change (registered rows) | 8 to 10 within a CU, from 17 CU to CU, from 15 picture to picture | the same | bench script, every run |
+| Workload rate | 2.624 samples a cycle | 2.624 samples a cycle | bench run `workload` |
+| Congestion over the window region, M2 / M3 / M4 / M5 | 17.2 / 21.8 / 31.7 / 15.6%, no overflow | 15.1 / 21.9 / 28.7 / 17.7%, no overflow | closure_1_1, run C |
+| Static IR drop, an estimate | 0.72% | 0.67% | closure_1_1, run C |
+| SLVT share | 18.8% of 103,335 cells | 9.9% of 81,988 cells | closure_1_1, run C |
+| Wire length | 963,580 um | 777,186 um | closure_1_1, run C |
+| CI time in a clean clone | 1,690 s (the CI of the landing that recorded 1.0) | 1,579 s at the RTL freeze | CI of each landing |
+
+Open in release 1.1:
+
+- 81,988 placed cells are 1.6 times the plan's 50,000 (the area study).
+- DRC is sampled on 110 of 546 windows, LVS traces connectivity only, and
+  the SRAM has a typical view only, so its figures are estimates.
+- Two mutants survive in the last sign-off draw and change no output
+  (Block Specification, section 15.2).
+- The planted early-fetch fault is caught by sign-off's own bench through
+  wrong samples. The fetch probe that guards the same order runs only in the
+  bench script's runs, and was seen to fail on the fault in a copy of the
+  project, not in a sign-off run.
+- CI takes about 26 min against the aim of 20, most of it in the testbench
+  builds and sign-off's mutant runs.
 
 ## Release 1.0
 
@@ -47,8 +129,8 @@ synthesis to GDS and the views and gave `SIGNOFF PASS irec: 30 passed` with
 the project's own checks passing; the release run of the sign-off command
 that followed on the same build, `signoff run signoff/irec.toml --release`,
 gave `SIGNOFF PASS irec: 31 passed; not applicable: frozen, antenna, levels`
-(`runs/signoff_release.rst`). Its figures, written with `--record`, are in
-`runs/signoff.csv`. The commit differs from d059b7e, the closure design, only
+(`runs/signoff_release.rst`). Its figures, written with `--record`, were in
+`runs/signoff.csv` at that commit. The commit differs from d059b7e, the closure design, only
 in documents, run records and a report script, and both gave the same
 figures. The release run passed again on the same build at f3f2975, the
 commit that records the release (`SIGNOFF PASS irec: 31 passed`).
@@ -57,8 +139,8 @@ Closed in this release: the RTL comparison passes, the reference file holds
 only the 195 entries that a mode reads and no cell is left without a load,
 the window network has its own region in a floorplan drawn from the data
 flow, and the congestion target is measured over that region
-(`runs/floorplan_dataflow.rst`). The hand-off LEF and Liberty models are in
-`views/`, and the integration notes are in `doc/integration.rst`. The
+(`runs/floorplan_dataflow.rst`). Its hand-off LEF and Liberty models and
+integration notes are in `views/` and `doc/integration.rst` at that commit. The
 turnaround and congestion figures are in one section of the Block
 Specification (section 14), and four planted faults of the block's own
 hazards are each caught by the testbench (`tests/faults/`, sign-off's
@@ -80,81 +162,30 @@ Open, with their reasons in the documents named:
   53 s and noted it.
 - Hold margins are thin at FF: +2.3 ps in `shift` and +4.8 ps in `func`.
   The FF Liberty model reads port hold about 10 ps worse than flat timing,
-  so the layout keeps 12 ps of hold margin at the data inputs
-  (`doc/integration.rst`, section 6).
+  so the layout keeps 12 ps of hold margin at the data inputs.
 - DRC is sampled on 110 of 546 windows, LVS traces connectivity only, and the
   SRAM has a typical view only, so its figures are estimates.
 - The AVS3 decoding process's intra prediction clause was not at hand, so
   the reference file's size is derived from the model and the computation
   directions (Luma Intra Prediction, section 3.5).
 
-## Release 1.1, in progress
+The table lists the targets of the specification against the figures of
+release 1.0, commit 0d949b8, with the run in `runs/` that gave each.
 
-Release 1.1 recovers area in the units that each job uses for a few cycles,
-at the same function, throughput, turnaround and timing, and is not signed
-off yet. Its RTL is frozen (next section) and has had a first full pass on
-its own outline (`runs/pass_1_1.rst`). Closure and the release follow as
-work of their own, once the outline is in the locked limits. The area study
-(`runs/area_study.rst`) gives the baseline, the breakdown by function, the
-estimate of each change before it was made, and the result.
-
-The table gives the figures of release 1.1 so far against those of release
-1.0, with the run that gave each.
-
-| Figure | Release 1.0 (0d949b8) | Release 1.1 so far | Run |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| Synthesized cells at 4 lanes | 89,493 (same script, resynthesized) | 72,087 (target at most 73,000) | area_study |
-| Synthesized cells at 8 lanes | 109,788 at the first synthesis (fc7cc05) | 90,839 | area_study |
-| Placed cells | 103,335 | 82,294 | pass_1_1 |
-| Outline | 259.200 x 207.360 um, 53,747.7 um2 | 250.020 x 200.070 um, 50,021.5 um2 | pass_1_1 |
-| Setup at SS, `func`, final layout | +19.2 ps | +23.9 ps, TNS 0 | pass_1_1 |
-| Hold, worst of SS, TT and FF, both modes | +2.3 ps | +3.2 ps (FF, both modes) | pass_1_1 |
-| Global routing over the window network | no overflow; M2 17.2%, M3 21.8%, M4 31.7%, M5 15.6% | no overflow; M2 15.4%, M3 21.6%, M4 29.3%, M5 17.8% | pass_1_1 |
-| Overflow over the whole die | 0 | 0 (1 track before the final route had a session of its own) | pass_1_1 |
-| Subpartition turnaround | 10 cycles | 10 cycles, case `turnaround_kinds` | bench run `workload` |
-| Workload rate | 2.624 samples a cycle | 2.624 samples a cycle | bench run `workload` |
-| Static IR drop | 0.72% | 0.66%, an estimate (typical-only SRAM view) | pass_1_1 |
-| SLVT share | 18.8% | 9.5% of 82,294 cells | pass_1_1 |
-| Power at TT on the workload | 69.5 mW | 66.6 mW, an estimate | pass_1_1 |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 checks pass, `rebuilt` and `record` open (below) | pass_1_1 |
-
-The edge statistics now take their side sums and first moments from running
-sums that the reference builder forms as the file is written, so they no
-longer sum all 128 edge positions for every segment, and they no longer end
-most of the worst setup paths (3 of the 20 worst, against 16 at release
-1.0). Terms that only a paired segment at 8 lanes uses exist only at 8
-lanes, write inputs that never write an entry are gone, the window network
-captures the whole reference file, the left column is read in four banks,
-and the sequencer writes its coded map by decoded rows and columns. The
-turnaround by kind of job change, CU to CU and picture to picture is the
-same as at release 1.0 in every bench run.
-
-Open in release 1.1:
-
-- Release 1.1 is not signed off. The sign-off of its first full pass gave
-  `SIGNOFF OPEN irec: 29 passed; open: rebuilt, record`. `rebuilt` fails
-  because `views/` keeps release 1.0's hand-off LEF and Liberty until
-  release 1.1 is closed, and `record` because `runs/signoff.csv` keeps
-  release 1.0's figures. Both stand in `tb/pending`.
-- The locked die-area goal is still a ceiling at release 1.0's outline. The
-  outline of release 1.1 goes into the locked limits as a narrow window
-  before closure starts.
-- 82,294 placed cells are still 1.6 times the plan's 50,000.
-- Hold at FF is thin: +3.2 ps in both modes, on a scan input of a residual
-  bank's read register.
-- Two mutants survive in sign-off's draw and change no output. A second draw
-  leaves two in reconstruction's line buffer write queue that the unit test
-  `write_queue` kills but the bench cannot reach, because no traffic at the
-  ports fills the line buffer's queue (Block Specification, section 15.2).
-- A staged job's running sums are loaded on the edge that moves its first
-  segment into P1, and the next fetch may clear the accumulators on that same
-  edge. This holds because the sequencer offers the next fetch no earlier
-  than the cycle after a job starts. A sequencer change that accepted it one
-  cycle sooner would corrupt the sums, and no assertion guards it
-  (`doc/units.rst`, section 6).
-- The testbench's runs take 38 to 50 s, and sign-off notes its runs above 40
-  s. DRC is sampled on 110 of 546 windows, LVS traces connectivity only, and
-  the SRAM has a typical view only, as at release 1.0.
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass, pending list empty | signoff_release |
+| Setup at SS, 0.63 V, 100 C, 1.125 GHz, `func` | slack of 0 or more | +19.2 ps, TNS 0 | signoff_release |
+| Hold at SS, TT and FF, both modes | slack of 0 or more | +2.3 ps (`shift`, FF), +4.8 ps (`func`, FF) | signoff_release |
+| Subpartition turnaround | at most 10 cycles | 10 cycles, case `turnaround` | bench run `workload` |
+| 32x32 CU without split | at most 1024 / lanes cycles (256) | 255 cycles | bench run `workload` |
+| 16x16 CU in four 16x4 parts | at most 256 / lanes + 40 cycles (104) | 91 cycles | bench run `workload` |
+| Global routing over the window network | no overflow, demand at most 85% of the window region's tracks on M2 to M5 | no overflow; M2 17.2%, M3 21.8%, M4 31.7%, M5 15.6% | signoff_release |
+| Outline | 53,747.0 to 53,748.5 um2 | 259.200 x 207.360 um, 53,747.7 um2 | signoff_release |
+| Port registers from the mean clock arrival | within 30 ps | within 7.0 ps | signoff_release |
+| Static IR drop | at most 3% on each rail | 0.72%, an estimate (typical-only SRAM view) | signoff_release |
+| SLVT share | at most 32% of cells | 18.8% of 103,335 cells | signoff_release |
+| Placed cells | about 50,000 | 103,335 in the final DEF, 89,486 synthesized | signoff_release |
 
 ## RTL freeze
 
