@@ -378,25 +378,21 @@ port timing, and timing at other transitions and loads.
 7 Sign-off and its limits
 ==========================
 
-Release 1.0 is signed off (``runs/signoff_release.rst``). Release 1.1 is
-not signed off yet. The sign-off command's run on run C
-(``runs/closure_1_1.rst``) ended as follows.
+Release 1.1 is commit 16636e3 and is signed off
+(``runs/signoff_release_1_1.rst``). In a clean clone of it, ``make signoff``
+rebuilt the layout and the views, which equal run C's
+(``runs/closure_1_1.rst``) byte for byte, and ran the sign-off command and
+the project's own checks. The release run followed on the same build.
 
 ::
 
-  SIGNOFF FAIL irec (not signed off): 28 passed; failed: record; open: rebuilt; not applicable: lock, frozen, antenna, levels
+  SIGNOFF PASS irec: 30 passed; not applicable: frozen, antenna, levels, record
+  SIGNOFF PASS irec: 31 passed; not applicable: frozen, antenna, levels
 
-Every check of the function, logic, layout, timing, power and drop passed.
-``record`` failed because the run wrote its figures into the record instead
-of comparing them, and the pending list still held the row that kept
-``record`` open, which the command fails when nothing fails under it.
-``rebuilt`` stayed open because the checkout that the run used still held
-release 1.0's views, and the views of run C were committed to ``views/``
-after it. Its FF model was also written only after the run had started, so
-the run found no built FF model to compare. The locked limits were not found
-beside that checkout, so the lock comparison did not run.
+Release 1.0 stays signed off at its own commit, 0d949b8
+(``runs/signoff_release.rst``).
 
-The table gives the worst slack of that run in each mode and corner, on
+The table gives the worst slack of the release in each mode and corner, on
 sign-off's own extraction with 5% OCV. TNS is 0 in every mode and corner.
 
 =======  ======  ==============  ==============

@@ -57,6 +57,8 @@ Run                     RTL         Stage        WNS (ps)    TNS (ns)   Hold    
 `closure_1_1`_ (3)      4b578e4     global       +22.8       0.0        +1.5    1         --   --
                                     route
 `closure_1_1`_ (C)      4b578e4     sign-off     +28.8       0.0        +5.9    0         0    24,717
+`signoff_rel_1_1`_      4b578e4     sign-off     +28.8       0.0        +5.9    0         0    24,717
+`signoff_rel_1_1`_      4b578e4     release      +28.8       0.0        +5.9    0         0    24,717
 ======================  ==========  ===========  ==========  =========  ======  ========  ===  ===========
 
 .. _synth_first: synth_first.rst
@@ -77,3 +79,4 @@ Run                     RTL         Stage        WNS (ps)    TNS (ns)   Hold    
 .. _pass_1_1: pass_1_1.rst
 .. _floorplan_read: floorplan_reading.rst
 .. _closure_1_1: closure_1_1.rst
+.. _signoff_rel_1_1: signoff_release_1_1.rst

@@ -23,23 +23,24 @@ Release 1.0's pictures are kept as `runs/layout_1_0.png`,
 ## Targets
 
 The table lists the targets of the specification against the figures of
-release 1.1, with the run in `runs/` that gave each. Run C is the closure
-build of release 1.1 (`runs/closure_1_1.rst`).
+release 1.1, commit 16636e3, with the run in `runs/` that gave each. Its
+release run (`runs/signoff_release_1_1.rst`) rebuilt run C of
+`runs/closure_1_1.rst` exactly, so the figures of both are the same.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | every check of the function, logic, layout and timing passes; the release run follows | closure_1_1, run C |
-| Setup at SS, 0.63 V, 100 C, 1.125 GHz, `func` | slack of 0 or more | +28.8 ps, TNS 0 | closure_1_1, run C |
-| Hold at SS, TT and FF, both modes | slack of 0 or more | +5.9 ps (FF, both modes) | closure_1_1, run C |
-| Subpartition turnaround | at most 10 cycles | 10 cycles, case `turnaround_kinds` | bench run `workload` in run C's sign-off |
-| 32x32 CU without split | at most 1024 / lanes cycles (256) | 255 cycles | bench run `workload` in run C's sign-off |
-| 16x16 CU in four 16x4 parts | at most 256 / lanes + 40 cycles (104) | 91 cycles | bench run `workload` in run C's sign-off |
-| Global routing over the window network | no overflow, demand at most 85% of the window region's tracks on M2 to M5 | no overflow; M2 15.1%, M3 21.9%, M4 28.7%, M5 17.7% | closure_1_1, run C |
-| Outline | 50,021.0 to 50,022.0 um2 | 250.020 x 200.070 um, 50,021.5 um2 | closure_1_1, run C |
-| Port registers from the mean clock arrival | within 30 ps | within 6.0 ps | closure_1_1, run C |
-| Static IR drop | at most 3% on each rail | 0.67%, an estimate (typical-only SRAM view) | closure_1_1, run C |
-| SLVT share | at most 32% of cells | 9.9% of 81,988 cells | closure_1_1, run C |
-| Placed cells | about 50,000 | 81,988 in the final DEF, 72,080 synthesized | closure_1_1, run C |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks in `make signoff` and 31 in the release run, pending list empty | signoff_release_1_1 |
+| Setup at SS, 0.63 V, 100 C, 1.125 GHz, `func` | slack of 0 or more | +28.8 ps, TNS 0 | signoff_release_1_1 |
+| Hold at SS, TT and FF, both modes | slack of 0 or more | +5.9 ps (FF, both modes) | signoff_release_1_1 |
+| Subpartition turnaround | at most 10 cycles | 10 cycles, case `turnaround_kinds` | bench run `workload` in signoff_release_1_1 |
+| 32x32 CU without split | at most 1024 / lanes cycles (256) | 255 cycles | bench run `workload` in signoff_release_1_1 |
+| 16x16 CU in four 16x4 parts | at most 256 / lanes + 40 cycles (104) | 91 cycles | bench run `workload` in signoff_release_1_1 |
+| Global routing over the window network | no overflow, demand at most 85% of the window region's tracks on M2 to M5 | no overflow; M2 15.1%, M3 21.9%, M4 28.7%, M5 17.7% | signoff_release_1_1 |
+| Outline | 50,021.0 to 50,022.0 um2 | 250.020 x 200.070 um, 50,021.5 um2 | signoff_release_1_1 |
+| Port registers from the mean clock arrival | within 30 ps | within 6.0 ps | signoff_release_1_1 |
+| Static IR drop | at most 3% on each rail | 0.67%, an estimate (typical-only SRAM view) | signoff_release_1_1 |
+| SLVT share | at most 32% of cells | 9.9% of 81,988 cells | signoff_release_1_1 |
+| Placed cells | about 50,000 | 81,988 in the final DEF, 72,080 synthesized | signoff_release_1_1 |
 
 The specification's estimate of about 50,000 placed cells is not met. The
 built block holds 81,988 placed cells, of which 72,080 come from synthesis
@@ -51,6 +52,15 @@ and the edge statistics (5,564) hold most of it, and each function that
 they hold is one that a mode or a job shape uses.
 
 ## Release 1.1
+
+Release 1.1 is commit 16636e3, and its figures come from that commit. In a
+clean clone of it, `make signoff` rebuilt the design from synthesis to GDS
+and the views and gave `SIGNOFF PASS irec: 30 passed; not applicable:
+frozen, antenna, levels, record`, with the project's own checks passing. The
+release run of the sign-off command that followed on the same build,
+`signoff run signoff/irec.toml --release -j 8`, gave `SIGNOFF PASS irec: 31 passed; not applicable: frozen, antenna, levels`
+(`runs/signoff_release_1_1.rst`). The commit that records the release
+changes documents only.
 
 Release 1.1 recovers area in the units that each job uses for a few cycles,
 at the same function, throughput, turnaround and timing. Its RTL is frozen
@@ -79,33 +89,40 @@ that fills it and kills both open mutants of the second draw
 (`tests/unit/periphery/write_queue_tb.sv`, `make unit-write-queue`).
 
 The hand-off views in `views/` are release 1.1's, written by `make handoff`
-from run C, and `runs/signoff.csv` holds run C's figures, written by
-`--record`. Run C's sign-off passed every check of the function, logic,
-layout and timing. The hand-off LEF and Liberty models equal those that run
-C built, and the pending list is empty.
+from run C, and equal those that the release's clean build made, byte for
+byte. `runs/signoff.csv` holds the figures written by `--record`, which the
+release run found within their bounds. The pending list is empty.
 
 The table compares the two releases.
 
-| Figure | Release 1.0 (0d949b8) | Release 1.1 | Run for 1.1 |
+| Figure | Release 1.0 (0d949b8) | Release 1.1 (16636e3) | Run for 1.1 |
 |---|---|---|---|
 | Synthesized cells at 4 lanes | 89,493 (1.0's RTL resynthesized) | 72,087 | area_study |
 | Edge statistics, reference builder, window, lanes | 18,229, 16,824, 9,198, 8,700 cells | 5,564, 19,151, 6,849, 8,170 cells | area_study |
 | Sequencer, residual, reconstruction, left column, line buffer | 7,919, 6,951, 5,403, 4,900, 3,809 cells | 6,514, 7,222, 5,317, 2,844, 3,759 cells | area_study |
-| Placed cells | 103,335 | 81,988 | closure_1_1, run C |
-| Cell area, SRAM area | 16,740 um2, 9,831.4 um2 | 14,701 um2, 9,831.4 um2 | closure_1_1, run C |
-| Outline | 259.200 x 207.360 um, 53,747.7 um2 | 250.020 x 200.070 um, 50,021.5 um2 | closure_1_1, run C |
-| Power at TT on the workload, an estimate | 69.5 mW | 66.5 mW | closure_1_1, run C |
-| Setup, `func`, SS / TT / FF | +19.2 / +188.5 / +235.9 ps | +28.8 / +189.8 / +244.7 ps | closure_1_1, run C |
-| Hold, `func`, SS / TT / FF | +15.4 / +12.3 / +4.8 ps | +24.6 / +12.9 / +5.9 ps | closure_1_1, run C |
-| Setup, `shift`, SS / TT / FF | +256.9 / +468.4 / +584.3 ps | +197.7 / +428.2 / +556.1 ps | closure_1_1, run C |
-| Hold, `shift`, SS / TT / FF | +15.4 / +9.9 / +2.3 ps | +24.6 / +12.9 / +5.9 ps | closure_1_1, run C |
+| Placed cells | 103,335 | 81,988 | signoff_release_1_1 |
+| Cell area, SRAM area | 16,740 um2, 9,831.4 um2 | 14,701 um2, 9,831.4 um2 | signoff_release_1_1 |
+| Outline | 259.200 x 207.360 um, 53,747.7 um2 | 250.020 x 200.070 um, 50,021.5 um2 | signoff_release_1_1 |
+| Power at TT on the workload, an estimate | 69.5 mW | 66.5 mW | signoff_release_1_1 |
+| Setup, `func`, SS / TT / FF | +19.2 / +188.5 / +235.9 ps | +28.8 / +189.8 / +244.7 ps | signoff_release_1_1 |
+| Hold, `func`, SS / TT / FF | +15.4 / +12.3 / +4.8 ps | +24.6 / +12.9 / +5.9 ps | signoff_release_1_1 |
+| Setup, `shift`, SS / TT / FF | +256.9 / +468.4 / +584.3 ps | +197.7 / +428.2 / +556.1 ps | signoff_release_1_1 |
+| Hold, `shift`, SS / TT / FF | +15.4 / +9.9 / +2.3 ps | +24.6 / +12.9 / +5.9 ps | signoff_release_1_1 |
 | Turnaround by kind of job change (registered rows) | 8 to 10 within a CU, from 17 CU to CU, from 15 picture to picture | the same | bench script, every run |
 | Workload rate | 2.624 samples a cycle | 2.624 samples a cycle | bench run `workload` |
-| Congestion over the window region, M2 / M3 / M4 / M5 | 17.2 / 21.8 / 31.7 / 15.6%, no overflow | 15.1 / 21.9 / 28.7 / 17.7%, no overflow | closure_1_1, run C |
-| Static IR drop, an estimate | 0.72% | 0.67% | closure_1_1, run C |
-| SLVT share | 18.8% of 103,335 cells | 9.9% of 81,988 cells | closure_1_1, run C |
-| Wire length | 963,580 um | 777,186 um | closure_1_1, run C |
+| Congestion over the window region, M2 / M3 / M4 / M5 | 17.2 / 21.8 / 31.7 / 15.6%, no overflow | 15.1 / 21.9 / 28.7 / 17.7%, no overflow | signoff_release_1_1 |
+| Static IR drop, an estimate | 0.72% | 0.67% | signoff_release_1_1 |
+| SLVT share | 18.8% of 103,335 cells | 9.9% of 81,988 cells | signoff_release_1_1 |
+| Wire length | 963,580 um | 777,186 um | signoff_release_1_1 |
 | CI time in a clean clone | 1,690 s (the CI of the landing that recorded 1.0) | 1,579 s at the RTL freeze | CI of each landing |
+
+Closed in release 1.1: hold at FF now has +5.9 ps in both modes, where a
+scan link's derated branches left +3.2 ps; setup at SS rose from +23.9 to
++28.8 ps; the die-area goal is a window around the fixed outline; the
+running sums' fetch order is guarded and its fault planted; both mutants of
+the line buffer write queue are killed by a unit test; the floorplan is read
+against the data flow with two placement trials (`runs/floorplan_reading.rst`);
+and the hand-off views, integration notes and record are release 1.1's.
 
 Open in release 1.1:
 
