@@ -145,7 +145,22 @@ Specification, section 15.2: an output tile sample's gate with its clock
 inverted, and ``tile_closed`` stuck at 1 in ``beat_last``, neither of which
 changes an output.
 
-5 Not checked
+5 Continuous integration
+========================
+
+``make ci`` ran in a clean clone of 16636e3 with an empty ``HOME``, with 6
+jobs for sign-off's function checks and 4 layout threads, while the release
+run of section 1 used 8 of the machine's 15 cores. All 14 steps passed in
+1,914 s. The testbench's build took most of the 619 s of ``bench-probes``,
+and sign-off's function checks took 580 s. The CI that the landing runs is
+the record of its time on an idle machine.
+
+::
+
+  ci: 1914 s in all
+  14 passed, 0 failed
+
+6 Not checked
 =============
 
 DRC ran on 110 of the die's 546 windows. The kit has no LVS deck, so LVS

@@ -114,7 +114,7 @@ The table compares the two releases.
 | Static IR drop, an estimate | 0.72% | 0.67% | signoff_release_1_1 |
 | SLVT share | 18.8% of 103,335 cells | 9.9% of 81,988 cells | signoff_release_1_1 |
 | Wire length | 963,580 um | 777,186 um | signoff_release_1_1 |
-| CI time in a clean clone | 1,690 s (the CI of the landing that recorded 1.0) | 1,579 s at the RTL freeze | CI of each landing |
+| CI time in a clean clone | 1,690 s (the CI of the landing that recorded 1.0) | 1,914 s, 14 steps, with 6 jobs beside the release run | signoff_release_1_1, section 5 |
 
 Closed in release 1.1: hold at FF now has +5.9 ps in both modes, where a
 scan link's derated branches left +3.2 ps; setup at SS rose from +23.9 to
@@ -135,8 +135,8 @@ Open in release 1.1:
   wrong samples. The fetch probe that guards the same order runs only in the
   bench script's runs, and was seen to fail on the fault in a copy of the
   project, not in a sign-off run.
-- CI takes about 26 min against the aim of 20, most of it in the testbench
-  builds and sign-off's mutant runs.
+- CI takes 26 to 32 min against the aim of 20, most of it in the
+  testbench's build and sign-off's function checks.
 
 ## Release 1.0
 
