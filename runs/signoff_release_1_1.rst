@@ -145,6 +145,16 @@ Specification, section 15.2: an output tile sample's gate with its clock
 inverted, and ``tile_closed`` stuck at 1 in ``beat_last``, neither of which
 changes an output.
 
+The commit that records this release, e387113, changes documents only. A
+clone of it ran the release run once more on the same build (``--out
+build/signoff/release_head``, 8 jobs, 01:05 to 02:01, 56 minutes), so that
+the README that names the release is signed off too. It gave the same
+verdict, with ``record`` again 22 of 22:
+
+::
+
+  SIGNOFF PASS irec: 31 passed; not applicable: frozen, antenna, levels
+
 5 Continuous integration
 ========================
 
