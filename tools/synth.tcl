@@ -38,6 +38,14 @@ set_dont_use {
     DHL* DLL*
 }
 
+# A metal-only ECO maps its changed logic onto spare cells, so its mapping
+# netlist is built from the kinds that the spare islands hold (IREC_SYNTH_CELLS)
+# with plain flops and ties beside them.
+if {[info exists ::env(IREC_SYNTH_CELLS)]} {
+    set_dont_use *
+    unset_dont_use [concat $::env(IREC_SYNTH_CELLS) DFFHQNx1_ASAP7_75t_R TIEHIx1_ASAP7_75t_R TIELOx1_ASAP7_75t_R]
+}
+
 set_thread_count $threads
 
 # -----------------------------------------------------------------------------
