@@ -7,6 +7,7 @@
     "rtl/irec_sram.sv",
     "rtl/irec_skid_buffer.sv",
     "rtl/irec_register_port.sv",
+    "rtl/irec_metal_tie.sv",
     "rtl/irec_registers.sv",
     "rtl/irec_residual.sv",
     "rtl/irec_line_buffer.sv",

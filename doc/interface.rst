@@ -230,7 +230,17 @@ Address  Name            Access  Reset value   Contents
 0x18     ``PICTURES``    RO      0             picture start descriptors taken
 0x1C     ``CUS``         RO      0             CUs whose last beat has been sent
 0x20     ``SCRATCH``     RW      0x5A5AA5A5    free for software
+0x28     ``REVISION``    RO      0x00001200    bits 15:8 ``BASE``: all-layer
+                                               revision, 0x12 at release 1.2;
+                                               bits 7:0 ``METAL``: metal revision,
+                                               0 at release 1.2;
+                                               bits 31:16 read 0
 =======  ==============  ======  ============  ======================================
+
+``REVISION.BASE`` changes with every all-layer release, and ``REVISION.METAL``
+with every metal-only change. Each ``METAL`` bit is driven by a tie cell of
+its own, with a tie cell of the other value placed beside it, so that a
+metal-only change can flip the bit. Writes to ``REVISION`` are ignored.
 
 The ``ERROR`` bits are set by the events below and cleared by writing 1.
 

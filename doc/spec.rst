@@ -279,6 +279,7 @@ Module                                             Function                     
                                                    transpose, tags, turnaround monitor
 ``irec_registers``, ``irec_register_port``         register bank and handshake front end               1,500
 ``irec_skid_buffer``                               two-entry skid buffer of a stream port              none
+``irec_metal_tie``                                 one bit of the metal revision, kept as a tie cell   none
 ``irec_sram``, ``irec_clock_gate``, ``irec_sync``  wrappers of the SRAM, the clock gate and the            0
                                                    two-flop synchronizer
 =================================================  =================================================  ======
@@ -331,6 +332,13 @@ it now holds the running sums. The total is still above the planned 50,000,
 because the reference builder, the window network and the edge statistics
 do not shrink with the lane count. Both releases are below the ceiling of
 100,000 cells, twice the plan.
+
+Release 1.2 adds the read-only register ``REVISION`` to the register bank
+(Interface Specification, section 6). Its bits 15:8 hold the package constant
+``REVISION_BASE``. Bits 7:0 come from eight instances of ``irec_metal_tie``,
+one for each bit of ``REVISION_METAL``, which synthesis keeps as separate tie
+cells. A metal-only change flips a bit by moving its loads to the tie cell of
+the other value placed beside it.
 
 4.2 Pipeline
 ------------
@@ -1405,3 +1413,132 @@ without the probe, fails 8 of them on reconstructed samples and passes
 staged fetch's pad and its stage E, was seen only in a copy that is not
 kept as a fault, whose sequencer fetched the head job again after its pad.
 The ``splits`` run failed there with ``fetch taken before stage E``.
+
+16 Spare cells and metal-only changes
+=====================================
+
+Release 1.2 prepares the block for fixes in metal alone. It adds the
+``REVISION`` register, islands of spare cells and a scripted ECO stage that
+maps a changed RTL onto those spares. Each metal-only fix is a release of its
+own and raises ``REVISION.METAL``.
+
+16.1 Revision register
+----------------------
+
+``REVISION`` (Interface Specification, section 6) reads ``BASE`` = 0x12 in
+bits 15:8 and ``METAL`` = 0 in bits 7:0. ``BASE`` is the package constant
+``REVISION_BASE``. Each ``METAL`` bit is an instance of ``irec_metal_tie``,
+and synthesis reads ``flow/cells/irec_metal_tie.v`` in its place, which
+instantiates the kit's tie cell, so each bit stays a cell of its own. The
+spare stage places the eight tie cells in one row near the register port
+pins (from 180.9, 11.9 um in the release build), each with a tie of the other
+value beside it (``revision_metal_<bit>_alt``, net
+``revision_metal_<bit>_other``). A bit is flipped by moving the loads of its
+tie's net to the other tie's net. The eight ties, their nets and the other
+ties are held against repair.
+
+16.2 Mix
+--------
+
+The islands hold the cells below, all of them RVT. The kit has no two-input
+multiplexer, so AO22 with a spare inverter on the select stands in for one.
+HB1 is the kit's delay cell, for hold at a new register's input. The dense
+mix is sized from the planted realignment fault (section 16.5), whose fix
+needs 12 flip-flops, 91 gates and up to 8 delay cells in an area of about
+36 x 25 um near the residual inputs. The seven dense and two standard
+islands within 20 um of that area hold at least 1.6 times each kind that it
+needs.
+
+=========  ==================  ========  =====
+Kind       Cell                Standard  Dense
+=========  ==================  ========  =====
+inv        ``INVx1``           2         4
+nand2      ``NAND2x1``         2         5
+nor2       ``NOR2x1``          1         4
+and2       ``AND2x2``          1         1
+or2        ``OR2x2``           1         1
+xor2       ``XOR2xp5``         1         1
+xnor2      ``XNOR2xp5``        1         1
+mux        ``AO22x1``          1         2
+aoi21      ``AOI21x1``         1         3
+oai21      ``OAI21x1``         1         4
+delay      ``HB1xp67``         2         4
+flop       ``SDFHx1``          1         3
+=========  ==================  ========  =====
+
+Every data input of a spare is tied low, by one ``TIELOx1`` for each 24
+inputs of the island.
+
+The table and the figures of section 16.3 are those of the first mix.
+Drill D2 could not meet setup at SS on it (-418.2 ps), so the islands of
+the west input zone (x below 60 um, y 85 to 145 um) now stand on every
+point of the half-pitch grid and take a fast mix of SLVT gates with
+stronger drives and SLVT flip-flops (``flow/spares.tcl``), which gave
+2,047 spare cells in 73 islands and 222.4 um2 in a trial build. The
+figures of this section are written again from the release build.
+
+16.3 Islands
+------------
+
+The islands stand on a grid of 8 columns by 7 rows, a pitch of 31.25 x
+28.58 um, so that every register lies within about 21 um of an island
+centre. Three dense zones get the dense mix at their grid points and a
+second grid offset by half a pitch in both directions: the west input edge
+(x below 60 um, y above 85 um), the sequencer (x below 110 um, y above 100
+um) and the register bank (x from 110 to 220 um, y below 45 um). An island
+is a block of rows 5.4 um wide, placed as near its grid point as the rows
+allow and at least 3 um from every SRAM. Grid points in the keep-out are
+dropped, and four points inside SRAMs found no room within 20 um. The
+cells are fixed before global placement, so the placer works around them.
+
+The table gives the spare cells of the release build.
+
+==========================  ==========
+Figure                      Value
+==========================  ==========
+Islands                     65 (36 dense, 29 standard)
+Spare cells                 1,789, of which 166 ties
+Spare flip-flops            137
+Spare cell area             191.6 um2
+Utilization, cells and      49.59% (49.21% without spares)
+SRAMs over the die
+Register to island centre   at most 21.0 um, median 9.6 um
+==========================  ==========
+
+The plan's estimate was about 1,200 cells and 250 um2. The mix above has
+more cells of smaller area, because it holds the realignment fix in gates
+of the sizes that it maps to.
+
+16.4 Scan and checks
+--------------------
+
+The spare flip-flops are scan flip-flops from the start, with D tied low,
+CLK on ``clk`` and SE on ``scan_en``. They are stitched into the 15 ``clk``
+chains with every other flip-flop, so a register that a fix adds is on a
+chain. The ``clk`` chains hold 1,467 or 1,468 flip-flops each. The clock tree
+builder takes the spare flip-flops as sinks like any other, and they are
+not held against repair. Spare gates and ties are held against repair and
+removal.
+
+The placed-design check (``scripts/check_placed.tcl``) counts a spare apart
+while every data input is still tied, and judges it as any other cell once
+an input is open or joins logic (case ``placed_spare_untied``). The
+floorplan and scan check counts spare flip-flops as scan flip-flops, which
+must all be on chains. ``scripts/spare_report.py`` lists the spares by
+type and island, the spares in use and the largest distance from a register
+to an island, which it holds to 25 um.
+
+16.5 ECO path
+-------------
+
+A metal-only fix starts from a routed database and a patch in ``eco/``. The
+ECO stage applies the patch to a copy of the RTL, synthesizes it, finds the
+registers whose next state differs from the routed netlist by random-vector
+signatures of their input cones, and builds each changed cone from existing
+nets and spare cells. It then rewires the spares, routes only the nets that
+changed and writes its own database, DEF, netlist, SPEF and GDS. It adds,
+removes, resizes, moves, buffers and swaps no cell, so timing after it is
+closed with spare cells alone, such as a spare delay cell for hold. Each ECO
+has its own sign-off configuration with the release's limits and a
+``[frozen]`` table that keeps the base layers, the pins and the outline of
+its start database.

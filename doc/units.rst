@@ -45,6 +45,9 @@ Module                     Contents
 ``irec_sram``              wrapper of ``fakeram_256x128``
 ``irec_clock_gate``        wrapper of the integrated clock gate
 ``irec_sync``              two-flop synchronizer
+``irec_metal_tie``         one bit of the metal revision, kept as a tie cell
+                           (instances ``g_metal[0]`` to ``[7]`` of
+                           ``irec_registers``)
 =========================  ===================================================
 
 2 Jobs, lines and segments

@@ -21,6 +21,15 @@ package irec_pkg;
   localparam int RLINE_DEPTH   = 16;
   localparam int OUTPUT_TILES  = 3;
 
+  // ---------------------------------------------------------------------------
+  // Revision
+  // ---------------------------------------------------------------------------
+
+  // Each bit of the metal revision is a kept tie cell in irec_registers, so
+  // a metal-only change can rewire it.
+  localparam logic [7:0] REVISION_BASE  = 8'h12;
+  localparam logic [7:0] REVISION_METAL = 8'h00;
+
   typedef logic [SAMPLE_BITS-1:0]   sample_t;
   typedef logic [RESIDUAL_BITS-1:0] residual_t;
 

@@ -37,6 +37,7 @@ module irec_registers
   localparam logic [5:0]  WORD_PICTURES   = 6'h06;
   localparam logic [5:0]  WORD_CUS        = 6'h07;
   localparam logic [5:0]  WORD_SCRATCH    = 6'h08;
+  localparam logic [5:0]  WORD_REVISION   = 6'h0A;
 
   localparam logic [31:0] ID_VALUE        = 32'h4952_4543;
   localparam logic [31:0] SCRATCH_RESET   = 32'h5A5A_A5A5;
@@ -168,6 +169,22 @@ module irec_registers
     end
   end
 
+  // ---------------------------------------------------------------------------
+  // Metal revision
+  // ---------------------------------------------------------------------------
+
+  // One tie instance a bit, which synthesis keeps, so a metal-only change can
+  // move a bit's loads to the tie of the other value placed beside it.
+  logic [7:0] revision_metal;
+
+  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_metal
+    irec_metal_tie #(
+      .VALUE (REVISION_METAL[bit_index])
+    ) u_metal_tie (
+      .value (revision_metal[bit_index])
+    );
+  end
+
   // Read multiplexer
   always_comb begin
     case (request_word)
@@ -179,6 +196,7 @@ module irec_registers
       WORD_PICTURES:   read_value = pictures;
       WORD_CUS:        read_value = cus;
       WORD_SCRATCH:    read_value = scratch;
+      WORD_REVISION:   read_value = {16'b0, REVISION_BASE, revision_metal};
       default:         read_value = '0;
     endcase
   end

@@ -107,6 +107,11 @@ module = "irec_reconstruct"
 text   = ["(write_tile > 2'(OUTPUT_TILES - 1))", "(read_tile > 2'(OUTPUT_TILES - 1))"]
 reason = "the tile pointers are reset to 0 and wrap after OUTPUT_TILES - 1, so the code that these clamps catch is reached only from a start without reset"
 
+[[coverage.exclude]]
+module = "irec_registers"
+text   = ["WORD_REVISION:   read_value"]
+reason = "the top-level testbench does not read 0x28, so REVISION is read by its own unit test (tests/unit/revision) instead"
+
 # -----------------------------------------------------------------------------
 # Planted faults, each caught by the testbench
 # -----------------------------------------------------------------------------

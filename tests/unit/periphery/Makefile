@@ -15,7 +15,7 @@ MODELS := $(ROOT)/tb/models/fakeram_256x128.sv $(ROOT)/tb/models/ICGx1_ASAP7_75t
 # from the same checkout.
 residual_FILES    := $(RTL)/irec_clock_gate.sv $(RTL)/irec_sram.sv $(RTL)/irec_residual.sv $(MODELS)
 line_buffer_FILES := $(RTL)/irec_clock_gate.sv $(RTL)/irec_sram.sv $(RTL)/irec_line_buffer.sv $(MODELS)
-registers_FILES   := $(RTL)/irec_sync.sv $(RTL)/irec_register_port.sv $(RTL)/irec_registers.sv
+registers_FILES   := $(RTL)/irec_sync.sv $(RTL)/irec_register_port.sv $(RTL)/irec_metal_tie.sv $(RTL)/irec_registers.sv
 skid_buffer_FILES := $(RTL)/irec_skid_buffer.sv
 write_queue_FILES := $(RTL)/irec_clock_gate.sv $(RTL)/irec_reconstruct.sv $(ROOT)/tb/models/ICGx1_ASAP7_75t_R.sv
 
