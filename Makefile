@@ -15,6 +15,10 @@ export IREC_BUILD   := $(BUILD)
 export THREADS
 
 RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# Synthesis takes each metal revision bit as a kit tie cell, so that it stays
+# a cell of its own that a metal-only change can rewire.
+SYNTH_RTL := $(patsubst rtl/irec_metal_tie.sv,flow/cells/irec_metal_tie.v,$(RTL))
 FUNC_SDC  := constraints/irec_func.sdc
 SHIFT_SDC := constraints/irec_shift.sdc
 LOGS     := $(BUILD)/logs
@@ -57,23 +61,23 @@ endef
 
 synth: $(BUILD)/synth.done
 
-$(BUILD)/synth.hash: $(RTL) $(FUNC_SDC) $(SYNTHESIS_SCRIPT) tools/tools.mk flow/unit_cells.tcl FORCE
+$(BUILD)/synth.hash: $(SYNTH_RTL) $(FUNC_SDC) $(SYNTHESIS_SCRIPT) tools/tools.mk flow/unit_cells.tcl FORCE
 	$(hash_inputs)
 
 $(BUILD)/synth.done: $(BUILD)/synth.hash
 	rm -f $(BUILD)/synth/run.json
 	mkdir -p $(BUILD)/synth
-	$(call run_synthesis,$(BUILD)/synth,$(FUNC_SDC),$(RTL)) 2>&1 | tee $(LOGS)/synth.log
+	$(call run_synthesis,$(BUILD)/synth,$(FUNC_SDC),$(SYNTH_RTL)) 2>&1 | tee $(LOGS)/synth.log
 	tclsh flow/unit_cells.tcl $(BUILD)/synth/irec.v $(LEF) | tee $(BUILD)/synth/cells_by_unit.txt
 	@touch $@
 
 # -----------------------------------------------------------------------------
-# Floorplan, power grid and scan swap
+# Floorplan, power grid, scan swap and spare cells
 # -----------------------------------------------------------------------------
 
-floorplan: $(BUILD)/scan_swap.done
+floorplan: $(BUILD)/spares.done
 
-$(BUILD)/floorplan.hash: $(BUILD)/synth.hash $(FUNC_SDC) flow/setup.tcl flow/floorplan.tcl FORCE
+$(BUILD)/floorplan.hash: $(BUILD)/synth.hash $(FUNC_SDC) flow/setup.tcl flow/floorplan.tcl flow/pins_1_1.tcl FORCE
 	$(hash_inputs)
 $(BUILD)/floorplan.done: $(BUILD)/floorplan.hash $(BUILD)/synth.done
 	$(call layout_stage,floorplan,flow/floorplan.tcl)
@@ -88,15 +92,20 @@ $(BUILD)/scan_swap.hash: $(BUILD)/power.hash flow/scan_swap.tcl FORCE
 $(BUILD)/scan_swap.done: $(BUILD)/scan_swap.hash $(BUILD)/power.done
 	$(call layout_stage,scan_swap,flow/scan_swap.tcl)
 
+$(BUILD)/spares.hash: $(BUILD)/scan_swap.hash flow/spares.tcl FORCE
+	$(hash_inputs)
+$(BUILD)/spares.done: $(BUILD)/spares.hash $(BUILD)/scan_swap.done
+	$(call layout_stage,spares,flow/spares.tcl)
+
 # -----------------------------------------------------------------------------
 # Placement and scan stitching
 # -----------------------------------------------------------------------------
 
 place: $(BUILD)/place_detail.done
 
-$(BUILD)/place_global.hash: $(BUILD)/scan_swap.hash flow/place_global.tcl flow/regions.tcl FORCE
+$(BUILD)/place_global.hash: $(BUILD)/spares.hash flow/place_global.tcl flow/regions.tcl FORCE
 	$(hash_inputs)
-$(BUILD)/place_global.done: $(BUILD)/place_global.hash $(BUILD)/scan_swap.done
+$(BUILD)/place_global.done: $(BUILD)/place_global.hash $(BUILD)/spares.done
 	$(call layout_stage,place_global,flow/place_global.tcl)
 
 $(BUILD)/scan_stitch.hash: $(BUILD)/place_global.hash flow/scan_stitch.tcl FORCE

@@ -17,7 +17,7 @@ include tools/simulate.mk
 
 .PHONY: ci signoff-function check-placed check-floorplan check-slvt check-views netlist \
         fourstate fourstate-rtl fourstate-netlist scanshift check-cases check-bench-cases bench-probes \
-        check-outline unit-write-queue
+        check-outline unit-write-queue unit-revision revision-netlist
 
 # -----------------------------------------------------------------------------
 # Continuous integration
@@ -26,9 +26,9 @@ include tools/simulate.mk
 # Each step runs in its own make call with its log in build, so that one
 # failure does not stop the others. Steps after the placement need its
 # database and are not run when it fails.
-CI_STEPS        = signoff-function bench-probes check-bench-cases unit-write-queue place check-placed \
-                  equivalence-placed early check-floorplan check-outline check-slvt fourstate \
-                  scanshift check-cases
+CI_STEPS        = signoff-function bench-probes check-bench-cases unit-write-queue unit-revision place \
+                  check-placed equivalence-placed early check-floorplan check-outline check-slvt \
+                  fourstate scanshift check-cases
 CI_AFTER_LAYOUT = check-placed equivalence-placed early check-floorplan check-outline check-slvt \
                   fourstate scanshift check-cases
 
@@ -83,9 +83,8 @@ check-floorplan: $(BUILD)/place_detail.done
 	mkdir -p $(CHECKS)
 	python3 scripts/check_floorplan.py $(PLACED_DEF) --chains $(CHAIN_REPORT) | tee $(CHECKS)/check_floorplan.log
 
-# The fixed outline against the rule for the scan netlist. It is no CI step
-# yet, because release 1.0's outline was fixed on the netlist of 02568d9,
-# and the rule gives the release netlist an outline four sites narrower.
+# The fixed outline against the rule for the frozen scan netlist of release
+# 1.1, whose outline release 1.2 keeps, with the netlist's own rule beside it.
 check-outline: $(BUILD)/scan_swap.done
 	mkdir -p $(CHECKS)
 	$(call run_layout,scripts/outline.tcl) 2>&1 | tee $(CHECKS)/check_outline.log
@@ -181,7 +180,7 @@ FAULT_RTL       = $(CASE_LOGS)/rtl_no_reset
 FLOORPLAN_CASES = good keepout_cell keepout_row keepout_blockage pin_side macro_orientation \
                   broken_chain chain_clock upper_layer utilization chains_swapped flow_layers
 OTHER_CASES     = slvt_good slvt_over placed_unmatched placed_unclocked placed_macro_overlap \
-                  placed_open_supply placed_unloaded fourstate_no_reset scanshift_skip_flop \
+                  placed_open_supply placed_unloaded placed_spare_untied fourstate_no_reset scanshift_skip_flop \
                   views_good views_keepout views_late outline_one_site outline_two_rows
 
 check-cases: $(addprefix case-floorplan-,$(FLOORPLAN_CASES)) $(addprefix case-,$(OTHER_CASES))
@@ -229,6 +228,8 @@ case-placed_open_supply: $(BUILD)/place_detail.done
 	$(call expect_fail,placed_open_supply,FAIL  supply pins,CHECK_FAULT=$(CASES)/placed_open_supply.tcl $(PLACED_CHECK))
 case-placed_unloaded: $(BUILD)/place_detail.done
 	$(call expect_fail,placed_unloaded,unloaded flip-flop:,CHECK_FAULT=$(CASES)/placed_unloaded.tcl $(PLACED_CHECK))
+case-placed_spare_untied: $(BUILD)/place_detail.done
+	$(call expect_fail,placed_spare_untied,unloaded other cell: spare_,CHECK_FAULT=$(CASES)/placed_spare_untied.tcl $(PLACED_CHECK))
 
 # Outline rule, on the scan netlist with its outline moved off the rule
 OUTLINE_CHECK = $(call run_layout,scripts/outline.tcl)
@@ -276,3 +277,23 @@ case-bench_index_range:
 # and the same test with one expected write changed, which must fail
 unit-write-queue:
 	$(MAKE) -C tests/unit/periphery write_queue_fault
+
+# REVISION read over the register port on the RTL, then the same test with
+# METAL expected at 1, which must fail
+REVISION_TB     = tests/unit/revision/revision_tb.sv
+REVISION_METAL ?= 0
+
+unit-revision:
+	mkdir -p $(CHECKS)
+	$(SIM_TIMEOUT) $(call run_simulation,revision_tb,tb/models/*.sv $(RTL) $(REVISION_TB)) \
+	    2>&1 | tee $(CHECKS)/revision_rtl.log
+	grep -q '^revision: PASS' $(CHECKS)/revision_rtl.log
+	$(call expect_fail,revision_metal_one,METAL reads 0x00 (expected 0x01),$(SIM_TIMEOUT) \
+	    $(call run_simulation,revision_tb,tb/models/*.sv $(RTL) $(REVISION_TB),+metal=1))
+
+# The same read on a netlist, with the METAL value that its layout carries
+revision-netlist: $(PLACED_NETLIST) $(CELL_MODELS)
+	mkdir -p $(CHECKS)
+	$(SIM_TIMEOUT) $(call run_netlist_simulation,revision_tb,$(NETLIST_FILES) $(REVISION_TB),+metal=$(REVISION_METAL)) \
+	    2>&1 | tee $(CHECKS)/revision_netlist.log
+	grep -q '^revision: PASS' $(CHECKS)/revision_netlist.log

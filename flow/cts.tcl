@@ -290,13 +290,13 @@ foreach chain $chains {
 }
 close $report
 
-# Repeaters that drove only scan inputs are left without loads.
+# Repeaters that drove only scan inputs are left without loads. Spares stay.
 set removed 0
 set found 1
 while {$found} {
     set found 0
     foreach inst [$block getInsts] {
-        if {![regexp {^(BUF|INV)x} [[$inst getMaster] getName]]} continue
+        if {![regexp {^(BUF|INV)x} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
         set net [[$inst findITerm Y] getNet]
         if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} continue
         odb::dbInst_destroy $inst

@@ -161,43 +161,21 @@ tapcell \
 # Pins
 # -----------------------------------------------------------------------------
 
-# Each interface has one edge, chosen by its prefix. West pins stand above the
-# residual banks, east pins below the keep-out, and south pins east of the
-# residual banks.
-set west_low   [format %.3f [expr {$macro_height + $macro_halo}]]
-set east_high  [format %.3f [expr {$keepout_y - $macro_halo}]]
-set south_low  [format %.3f [expr {$residual_end + $macro_halo}]]
-set west_high  [format %.3f $die_height]
-set south_high [format %.3f $die_width]
-set edge_rules [list \
-    desc_* [list left:$west_low-$west_high] \
-    res_*  [list left:$west_low-$west_high] \
-    rec_*  [list right:0-$east_high] \
-    *      [list bottom:$south_low-$south_high]]
+# Every signal pin stands where release 1.1 placed it, so that the SoC takes
+# a later release without a floorplan change. Release 1.1 gave each interface
+# one edge by its prefix: desc_ and res_ on the west edge above the residual
+# banks, rec_ on the east edge below the keep-out, and the rest on the south
+# edge east of the residual banks, clear of the M5 strap pairs.
+source [file join [file dirname [info script]] pins_1_1.tcl]
 
-set pins_by_region [dict create]
+set unplaced {}
 foreach term [$block getBTerms] {
-    set name [$term getName]
-    foreach {pattern region} $edge_rules {
-        if {[string match $pattern $name]} {
-            dict lappend pins_by_region $region $name
-            break
-        }
+    if {[$term getSigType] ni {POWER GROUND} && [$term getFirstPinPlacementStatus] eq "NONE"} {
+        lappend unplaced [$term getName]
     }
 }
-dict for {region names} $pins_by_region {
-    puts "floorplan: [llength $names] pins on $region"
-    set_io_pin_constraint -pin_names $names -region $region
+if {[llength $unplaced]} {
+    error "floorplan: [llength $unplaced] pins have no place, such as [lindex $unplaced 0]"
 }
-
-# South pins are on M5, where the grid's strap pairs stand every 5.4 um, the
-# first strap centred at 0.3 um and the pair 0.312 um wide (power.tcl). Each
-# pin keeps 0.1 um clear of a pair, because the router could not reach a pin
-# that a strap hemmed in.
-set strap_gaps {}
-for {set strap 0.3} {$strap < $die_width} {set strap [expr {$strap + 5.4}]} {
-    lappend strap_gaps -exclude [format "bottom:%.3f-%.3f" [expr {$strap - 0.16}] [expr {$strap + 0.352}]]
-}
-place_pins -hor_layers M4 -ver_layers M5 {*}$strap_gaps
 
 save_stage 1_floorplan

@@ -3,7 +3,7 @@
 # =============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
-read_stage 3_scan
+read_stage 3_spares
 
 # Every port that switches gets its own buffer at the edge. buffer_ports
 # passes over scan_en, which case analysis holds, so its buffer is added by

@@ -195,6 +195,13 @@ foreach supply {VDD VSS} {
 # scan inputs is wiring of its chain and passes, and so do the buffers of the
 # scan outputs, which drive ports. Filler, tap, decap and other cells without
 # a signal output are not checked. Tie cells are, like any logic.
+#
+# Idle spare cells are counted apart. A spare of an island (spare_*) passes
+# while every data input is still tied, and the tie of the other value that
+# stands beside each revision METAL tie (revision_metal_*_alt) passes as
+# long as it is a tie cell, as does the METAL tie itself once a metal change
+# has moved its loads to the other. A spare with an input that is open or joined to
+# logic is judged as any other cell.
 set unloaded_kinds {"clock gate" "flip-flop" "other cell"}
 foreach kind $unloaded_kinds {
     set unloaded($kind) {}
@@ -253,7 +260,28 @@ proc scan_wiring {net} {
     return [expr {$inputs > 0 && [llength [$net getBTerms]] == 0}]
 }
 
+proc idle_spare {inst} {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^revision_metal_\d+_alt$} $name] || [regexp {g_metal\[\d+\]\.u_metal_tie} [string map {\\ {}} $name]]} {
+        return [string match TIE* $master]
+    }
+    if {![string match spare_* $name]} { return 0 }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK SE SI}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return 0 }
+        set tied 0
+        foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal] && [string match TIE* [[[$driver getInst] getMaster] getName]]} { set tied 1 }
+        }
+        if {!$tied} { return 0 }
+    }
+    return 1
+}
+
 set checked 0
+set idle_spares 0
 foreach inst [$block getInsts] {
     set outputs {}
     foreach iterm [$inst getITerms] {
@@ -271,6 +299,10 @@ foreach inst [$block getInsts] {
     if {$loaded} continue
     if {[is_repeater $inst] && [llength $outputs] == 1 && [[lindex $outputs 0] getNet] ne "NULL" &&
         [scan_wiring [[lindex $outputs 0] getNet]]} continue
+    if {[idle_spare $inst]} {
+        incr idle_spares
+        continue
+    }
     set master [$inst getMaster]
     if {[string match ICG* [$master getName]]} {
         set kind "clock gate"
@@ -288,14 +320,14 @@ foreach kind $unloaded_kinds {
 }
 if {$unloaded_total} {
     set counts [lmap kind $unloaded_kinds { format "%d %ss" [llength $unloaded($kind)] $kind }]
-    fault "unloaded cells" "[join $counts {, }] drive no load"
+    fault "unloaded cells" "[join $counts {, }] drive no load, besides $idle_spares idle spares with tied inputs"
     foreach kind $unloaded_kinds {
         foreach cell $unloaded($kind) {
             puts "      unloaded $kind: $cell"
         }
     }
 } else {
-    passed "unloaded cells" "every one of $checked cells with an output drives a load"
+    passed "unloaded cells" "every one of $checked cells with an output drives a load, but $idle_spares idle spares with tied inputs"
 }
 
 # -----------------------------------------------------------------------------

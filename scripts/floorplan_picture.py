@@ -20,6 +20,7 @@ UNITS = [
     ("lanes",           0x17becf, ("g_lane",)),
     ("reconstruction",  0xe377c2, ("u_reconstruct", "u_sample_buffer")),
     ("registers",       0xbcbd22, ("u_registers", "u_register_port")),
+    ("spare cells",     0x000000, ("spare_", "revision_metal_")),
     ("top level",       0xa0a0a0, ()),
 ]
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP")

@@ -4,8 +4,7 @@
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-lassign [netlist_area] cell_area macro_area
-lassign [outline_rule [expr {$cell_area + $macro_area}]] width height
+lassign [outline_rule $frozen_area] width height
 set height [expr {$height + 2 * $row_height}]
 puts [format "fault: outline set to %.3f x %.3f um" $width $height]
 

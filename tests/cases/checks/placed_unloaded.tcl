@@ -3,7 +3,7 @@
 # =============================================================================
 
 foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] findMTerm SI] eq "NULL"} continue
+    if {[[$inst getMaster] findMTerm SI] eq "NULL" || [string match spare_* [$inst getName]]} continue
     puts "fault: [$inst getName] loses its output net"
     [$inst findITerm QN] disconnect
     break
