@@ -288,3 +288,83 @@ section 1.
        fewest 17 and picture to picture at fewest 15 cycles on R at both
        releases, and the ``workload`` run's rate of 2.624 samples per cycle
        at both (Block Specification, section 14.1)
+
+3 Metal-only ECO readiness of release 1.2
+=========================================
+
+The plan for release 1.2 adds a revision register, spare cells and a
+metal-only ECO stage to release 1.1 at the same outline, pins and timing.
+It was reviewed against the sign-off checks that an ECO must pass, the
+project's own scan and placement checks and the planted faults. Findings
+ER-1 to ER-5 come from that review. The table lists each finding with the
+same columns as section 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ER-1
+     - Release 1.1 reads 0 at 0x28, as every unmapped address does. A
+       ``REVISION`` of all zeros at release 1.2 reads the same, so software
+       cannot tell the releases apart, and no test can tell the new row of
+       the read multiplexer from its default.
+     - high
+     - ``BASE`` in bits 15:8 carries a nonzero all-layer revision from the
+       RTL (0x12), and ``METAL`` in bits 7:0 reads 0 at release 1.2. The
+       register is in the Interface Specification's register map.
+     - ``make unit-revision`` (a CI step): 0x28 to 0x2B read 0x00001200 on
+       the RTL, and the same test with ``METAL`` 1 expected fails; it fails
+       on release 1.1's RTL and netlist, which read 0. ``make
+       revision-netlist`` passes on release 1.2's final netlist and reads
+       ``METAL`` 1 on drill D1's (``runs/drill_d1.rst``).
+   * - ER-2
+     - Both candidates for the register drill add a flip-flop in the fault,
+       so their fix only bypasses it and no spare flip-flop is ever used.
+       The realignment fault instead lets synthesis drop 12 picture number
+       flip-flops, their enables and a 4-bit subtraction.
+     - high
+     - The realignment fault is drill D2, which needs spare flip-flops,
+       their clock and scan, and hold at the residual inputs. The staging
+       copy fault is D3, a rewire. The dense islands near the residual
+       inputs and the sequencer are sized from D2.
+     - ``runs/fixability.rst``: the five faults synthesized against
+       release 1.2, with D2's 12 flip-flops and the gates that its fix
+       needs; the mix of Block Specification section 16.2
+   * - ER-3
+     - The floorplan and scan check takes every cell with a scan input as a
+       scan flip-flop and fails unless all are on chains. Spare scan
+       flip-flops added after the stitch fail it, and plain ones leave a
+       register that an ECO adds off every chain.
+     - high
+     - Spare flip-flops are scan flip-flops placed before the stitch, with
+       D tied, and stitched into the ``clk`` chains.
+     - ``make check-floorplan`` on release 1.2's placement: 22,094 of
+       22,094 scan flip-flops on chains, 137 of them spares; ``make
+       scanshift`` on its final netlist
+   * - ER-4
+     - The routed-database ECO of release 1.1 ends with a setup pass that
+       resizes and buffers, which moves or changes base-layer cells, so a
+       drill that runs through it fails ``[frozen]``. Three more whole
+       sign-off runs inside ``make signoff`` would make it about six hours.
+     - medium
+     - The metal-only ECO stage adds, resizes, moves, buffers and swaps
+       nothing, and writes its own files in its own folder. Each drill
+       builds in its own folder and runs by its own make target.
+     - drill D1's sign-off run (``runs/drill_d1.rst``): ``frozen``
+       passing, ``cells_added``, ``cells_removed``, ``cells_resized`` and
+       ``cells_moved`` at 0; drills D2 and D3 do not meet setup yet
+       (``README.md``, section Release 1.2)
+   * - ER-5
+     - The plan gave 1 to 2 um2 a spare cell, which for 1,200 cells would
+       raise utilization to 52 to 54%, while release 1.1's cells average
+       0.18 um2.
+     - medium
+     - Spare area and utilization are derived from the chosen mix.
+     - Block Specification section 16.3: 1,789 spare cells of 191.6 um2;
+       sign-off's ``utilisation_pct`` of 49.96% against 49.41% at release
+       1.1 (``runs/signoff_1_2.rst``), the plan's figure of about 50%

@@ -27,12 +27,14 @@ picture that contains a PCM CU must be reconstructed elsewhere as a whole.
 The ports, formats and registers are specified in the Interface
 Specification, and the block's sizes and budgets in the Block Specification.
 
-These notes describe release 1.1 (RTL commit 4b578e4). Its layout figures
-come from run C, the closure build of release 1.1 (``runs/closure_1_1.rst``),
-and its power, drop and timing figures from the sign-off command's run on
-that build. Release 1.1 keeps the ports, register map, port budgets and
-constraints of release 1.0 and changes the outline, the pin positions and the
-keep-out. Section 8 lists the changes that the SoC must act on.
+These notes describe release 1.2. Its layout figures come from the build of
+``make signoff`` in a clean clone of commit acb7bdd, the release 1.2
+candidate (``runs/signoff_1_2.rst``), and its power, drop and timing figures
+from the sign-off command's run on that build. Release 1.2 keeps release
+1.1's outline, pins, keep-out, port budgets and constraints, and adds the
+``REVISION`` register, spare cells and a metal-only ECO path. Section 9
+lists what changed from release 1.1 and what the SoC must act on, and
+section 8 what changed from release 1.0 to 1.1.
 
 2 Clocks and resets
 ===================
@@ -54,23 +56,24 @@ Port         ``func``     ``shift``   Source
 
 In scan shift ``scan_en`` is held at 1 and both clocks run at 200 MHz. The
 clock trees are built inside the block. The SoC balances its own clock to the
-mean arrival at the block's port registers, which the table gives for run C
-(port register report of the final layout, ``clock_skew_final_irec.txt``).
+mean arrival at the block's port registers, which the table gives for the
+release 1.2 build (port register report of the final layout,
+``clock_skew_final_irec.txt``).
 
 ===========  ==========  =============  ===========================
 Clock        Corner      Port           Skew of the port registers
                          registers      from their mean
 ===========  ==========  =============  ===========================
-``clk``      SS          297.0 ps       within 6.0 ps
-``clk``      FF          173.7 ps       within 5.8 ps
-``reg_clk``  SS          64.6 ps        within 0.7 ps
-``reg_clk``  FF          39.0 ps        within 0.6 ps
+``clk``      SS          284.3 ps       within 6.6 ps
+``clk``      FF          167.1 ps       within 9.8 ps
+``reg_clk``  SS          94.9 ps        within 1.1 ps
+``reg_clk``  FF          55.8 ps        within 0.9 ps
 ===========  ==========  =============  ===========================
 
 Each SRAM is clocked ahead of the registers that feed it, so that its 50 ps
 input hold is met without a buffer on every pin (Block Specification,
-section 11.4). In run C the lead is 48.4 to 57.4 ps at SS and 27.4 to
-30.8 ps at FF over the seven macros. The SoC sees no SRAM pin, so the lead
+section 11.4). In the release 1.2 build the lead is 27.2 to 33.7 ps at FF
+over the seven macros. The SoC sees no SRAM pin, so the lead
 needs no action at the top.
 
 2.2 Resets and their order
@@ -186,8 +189,8 @@ The block is a rectangle of 250.020 x 200.070 um (50,021.5 um2), long side
 west to east, fixed at the RTL freeze of release 1.1. Its 411 signal pins lie
 on three edges as the table shows, on M4 on the west and east edges and on M5
 on the south edge. The north edge has none. The span is that of the pin
-centres in run C's LEF, measured along the edge from the block's southwest
-corner.
+centres in the LEF of release 1.1 and 1.2, which is the same file,
+measured along the edge from the block's southwest corner.
 
 =========  ==============================================  =====  =====  ===================  ==============
 Edge       Ports                                           Pins   Layer  Span (um)            Neighbor
@@ -265,17 +268,18 @@ within 3% of the supply on each rail, measured from the M7 pins. The drops of
 the block and of the SoC's grid add, so the SoC must keep its own drop to the
 M7 pins within the share that its budget leaves.
 
-The table gives the power figures of run C at TT from the sign-off command's
-run on it. Power comes from the activity of the bench run ``workload``.
+The table gives the power figures of the release 1.2 build at TT from the
+sign-off command's run on it. Power comes from the activity of the bench run
+``workload``.
 
 =====================================  ====================
 Figure                                 Value
 =====================================  ====================
-Total power, ``workload`` at TT        66.5 mW
+Total power, ``workload`` at TT        66.6 mW
 of which the seven SRAMs               50.2 mW
-Leakage at TT                          1.01 mW
-Static drop, VDD, from the M7 pins     0.67% (4.7 mV)
-Static drop, VSS, from the M7 pins     0.65% (4.6 mV)
+Leakage at TT                          1.00 mW
+Static drop, VDD, from the M7 pins     0.70% (4.9 mV)
+Static drop, VSS, from the M7 pins     0.64% (4.5 mV)
 =====================================  ====================
 
 5.5 Scan
@@ -284,27 +288,28 @@ Static drop, VSS, from the M7 pins     0.65% (4.6 mV)
 Scan is full, with 16 chains. Each ``scan_in`` port passes through an AND gate
 with ``scan_en`` before its chain, and each chain reaches its ``scan_out``
 port through another, so the scan ports are quiet in ``func``. Clock gates
-pass the clock while ``scan_en`` is 1. The chains of run C
-(``final/scan_chains.txt``) are listed below.
+pass the clock while ``scan_en`` is 1. The chains of the release 1.2 build
+(``final/scan_chains.txt``) are listed below. They include the 137 spare
+flip-flops.
 
 ===========  ===========  ===========================
 Chains       Clock        Flip-flops in each chain
 ===========  ===========  ===========================
-0 to 14      ``clk``      1,458 or 1,459 (21,877 in all)
+0 to 14      ``clk``      1,467 or 1,468 (22,014 in all)
 15           ``reg_clk``  80
 ===========  ===========  ===========================
 
-A shift takes 1,459 cycles of both clocks at 200 MHz. No chain crosses a
-clock domain, so no lockup latch is needed. The scan shift simulation of run
-C's final netlist shifted 128 bits through every chain in 1,587 cycles with
-no mismatch.
+A shift takes 1,468 cycles of both clocks at 200 MHz. No chain crosses a
+clock domain, so no lockup latch is needed. The scan shift simulation of the
+release 1.2 build's final netlist shifted 128 bits through every chain in
+1,596 cycles with no mismatch.
 
 5.6 Threshold voltages
 ----------------------
 
-The block mixes three threshold flavours. Of the 81,988 placed cells of run
-C's final DEF, 14,883 are LVT, 58,954 RVT and 8,151 SLVT (9.9%, against a
-limit of 32%). The SRAMs have one flavour only.
+The block mixes three threshold flavours. Of the 84,662 placed cells of the
+release 1.2 build's final DEF, 14,353 are LVT, 63,651 RVT and 6,658 SLVT
+(7.9%, against a limit of 32%). Every spare cell is RVT. The SRAMs have one flavour only.
 
 6 Views
 =======
@@ -316,7 +321,8 @@ limit of 32%). The SRAMs have one flavour only.
 abstract, Liberty models at SS and FF, the netlist, its parasitics (SPEF) and
 the constraints of both modes. The LEF and the two Liberty models are
 committed in ``views/``, and sign-off compares them with the ones that each
-run builds. The committed views are those of run C, byte for byte. The GDS,
+run builds. The committed views are those of the release 1.2 build, byte
+for byte, and its LEF is release 1.1's, byte for byte. The GDS,
 netlist, SPEF and databases are build results only.
 
 6.2 What was read from the views
@@ -324,7 +330,7 @@ netlist, SPEF and databases are build results only.
 
 ``scripts/read_views.py`` reads the views as the SoC would, and
 ``make signoff`` runs it as ``make check-views``. It read the following from
-the views of run C.
+the views of the release 1.2 build.
 
 * The LEF gives a block of 250.02 x 200.07 um, equal to the layout's outline,
   with the 411 signal pins of section 5.1 on their edges and layers.
@@ -335,9 +341,9 @@ the views of run C.
 * VDD and VSS are pins on M7 alone, 23 straps each of 0.544 um. The cell rails
   and the grid's lower stripes lie under the obstructions and are not pins.
 * Each Liberty model holds every signal pin of the LEF. ``clk`` and
-  ``reg_clk`` carry their insertion delay, at SS 214.2 to 303.1 ps for
-  ``clk`` and 53.9 to 58.9 ps for ``reg_clk``, and at FF 135.8 to 181.2 ps
-  and 35.3 to 38.3 ps. Every data input has setup and hold arcs and every
+  ``reg_clk`` carry their insertion delay, at SS 191.2 to 298.4 ps for
+  ``clk`` and 76.9 to 82.2 ps for ``reg_clk``, and at FF 122.3 to 174.9 ps
+  and 48.8 to 52.4 ps. Every data input has setup and hold arcs and every
   output a clock-to-output arc to its own clock, the ``reg_*`` ports to
   ``reg_clk`` and the rest to ``clk``. The four ignored inputs
   (``desc_data[61:60]``, ``reg_addr[1:0]``) have no arcs.
@@ -350,21 +356,19 @@ model and hold from the FF model.
 ==================  =====  ============  ===========
 Ports               Pins   Setup (ps)    Hold (ps)
 ==================  =====  ============  ===========
-``desc_*`` inputs   65     146.3         48.0
-``desc_ready``      1      268.1         72.1
-``res_*`` inputs    134    155.0         49.8
-``res_ready``       1      312.4         70.4
-``rec_*`` outputs   97     248.7         51.2
-``rec_ready``       1      108.1         44.7
-``rst_n``           1      82.3          47.3
-``reg_*`` inputs    43     2,814.5       20.8
-``reg_*`` outputs   33     2,754.9       61.5
+``desc_*`` inputs   65     155.7         48.3
+``desc_ready``      1      303.9         63.2
+``res_*`` inputs    134    142.8         49.0
+``res_ready``       1      303.7         74.2
+``rec_*`` outputs   97     232.1         46.1
+``rec_ready``       1      79.3          56.4
+``rst_n``           1      138.5         35.3
+``reg_*`` inputs    43     2,770.2       25.2
+``reg_*`` outputs   33     2,688.4       76.1
 ==================  =====  ============  ===========
 
-``rst_n`` has the least setup margin of the core ports. Its pin is on the
-south edge, and in run C it reaches the descriptor and residual skid buffers
-at the west edge and the sample buffer beside the keep-out through a
-buffered net that crosses the die.
+``rec_ready`` has the least setup margin of the core ports in release 1.2,
+79.3 ps, where release 1.1's least was ``rst_n`` at 82.3 ps.
 
 At release 1.0, before the layout kept its 12 ps of margin at the inputs,
 the FF model read -1.0 ps of hold at ``reg_req`` and -2.3 ps at
@@ -378,32 +382,32 @@ port timing, and timing at other transitions and loads.
 7 Sign-off and its limits
 ==========================
 
-Release 1.1 is commit 16636e3 and is signed off
-(``runs/signoff_release_1_1.rst``). In a clean clone of it, ``make signoff``
-rebuilt the layout and the views, which equal run C's
-(``runs/closure_1_1.rst``) byte for byte, and ran the sign-off command and
-the project's own checks. The release run followed on the same build.
+The release 1.2 candidate, commit acb7bdd, is signed off: in a clean clone
+of it, ``make signoff`` rebuilt the layout and the views and ran the
+sign-off command and the project's own checks (``runs/signoff_1_2.rst``).
+Release 1.2's own release commit and release run are not made yet.
 
 ::
 
   SIGNOFF PASS irec: 30 passed; not applicable: frozen, antenna, levels, record
-  SIGNOFF PASS irec: 31 passed; not applicable: frozen, antenna, levels
 
-Release 1.0 stays signed off at its own commit, 0d949b8
+Release 1.1 stays signed off at commit 16636e3
+(``runs/signoff_release_1_1.rst``) and release 1.0 at 0d949b8
 (``runs/signoff_release.rst``).
 
-The table gives the worst slack of the release in each mode and corner, on
-sign-off's own extraction with 5% OCV. TNS is 0 in every mode and corner.
+The table gives the worst slack of the release 1.2 candidate in each mode
+and corner, on sign-off's own extraction with 5% OCV. TNS is 0 in every
+mode and corner.
 
 =======  ======  ==============  ==============
 Mode     Corner  Setup           Hold
 =======  ======  ==============  ==============
-func     SS      +28.8 ps        +24.6 ps
-func     TT      +189.8 ps       +12.9 ps
-func     FF      +244.7 ps       +5.9 ps
-shift    SS      +197.7 ps       +24.6 ps
-shift    TT      +428.2 ps       +12.9 ps
-shift    FF      +556.1 ps       +5.9 ps
+func     SS      +35.1 ps        +15.3 ps
+func     TT      +178.4 ps       +12.9 ps
+func     FF      +232.5 ps       +6.4 ps
+shift    SS      +214.2 ps       +15.3 ps
+shift    TT      +444.1 ps       +12.9 ps
+shift    FF      +567.5 ps       +6.4 ps
 =======  ======  ==============  ==============
 
 The sign-off command runs at SS, TT and FF in both modes. These parts of it
@@ -417,8 +421,8 @@ are estimates or partial, and the SoC should know them.
 * LVS traces the connectivity of the layout against the netlist. There is no
   LVS deck of the kit for it.
 * The comparison of the RTL with the netlist is made with ``scan_en`` at 0,
-  so the scan outputs are not compared, and it is not a full proof: 686 of
-  66,928 compare points, among them products of the lanes' edge filter,
+  so the scan outputs are not compared, and it is not a full proof: 677 of
+  66,997 compare points, among them products of the lanes' edge filter,
   rest on 64 random runs of 20,000 cycles.
 * Power is computed from the activity of a simulation without cell delays,
   so glitch power is left out, and the static drop is taken with ideal
@@ -563,3 +567,88 @@ are estimates.
   positive margin in both models. ``rst_n`` has 82.3 ps of setup margin
   against 177.2 ps, so the reset driver in the SoC has less room than
   before.
+
+9 Changes from release 1.1
+==========================
+
+Release 1.2 keeps release 1.1's ports, their function, outline, pin places,
+keep-out, supply, port budgets and the constraints of both modes. Its LEF
+is release 1.1's, byte for byte. It adds a register, spare cells and a
+metal-only ECO path, and its timing models are new.
+
+9.1 Revision register
+---------------------
+
+``REVISION`` at 0x28 reads 0x00001200 at release 1.2: ``BASE`` = 0x12 in
+bits 15:8 and ``METAL`` = 0 in bits 7:0 (Interface Specification, section
+6). Release 1.1 reads 0 there, so software can tell the releases apart.
+``BASE`` rises with every release that changes all layers, and ``METAL``
+with every metal-only change, whose releases keep the LEF and the pins and
+come with new timing models, netlist, SPEF and GDS.
+
+9.2 Spare cells and the ECO path
+--------------------------------
+
+65 islands of spare cells, 1,789 cells and 191.6 um2, stand on a grid over
+the rows, denser at the west inputs, the sequencer and the register bank
+(Block Specification, section 16). Their 137 flip-flops are on the ``clk``
+chains, which is why the chains are 9 flip-flops longer than at release 1.1.
+Idle spare gates, whose inputs are tied, draw leakage only. The spare
+flip-flops are clocked like every other register.
+
+A metal-only fix is built by the ECO stage from a patch of the RTL, on
+spare cells and rewired metal alone, and signed off with its own
+configuration, which keeps the base layers, pins and outline of the release
+it starts from. Drills D1 to D3 rehearse the path (``README.md``, section
+Release 1.2).
+
+9.3 Power
+---------
+
+The SRAM model's Liberty carries its own clock energy, and sign-off adds
+the specification's 4 mW for each macro (one access a cycle) on top. The
+table splits the sign-off figure at TT on the ``workload`` run, and gives
+the block's power by the specification's assumption alone, that is with
+the model's own SRAM energy left out.
+
+==========================================  ========
+Part                                        Power
+==========================================  ========
+Logic, clock tree and leakage               16.3 mW
+SRAMs, the model's own clock energy         22.2 mW (3.2 mW a macro)
+SRAMs, the specification's 4 mW a macro     28.0 mW
+Sign-off figure                             66.6 mW
+Block by the specification's assumption     44.3 mW
+==========================================  ========
+
+9.4 Clocks and port timing
+--------------------------
+
+The clock trees are rebuilt, so the mean arrival at the port registers
+moves. The table compares it with release 1.1's.
+
+===========  ======  =============  =============
+Clock        Corner  Release 1.1    Release 1.2
+===========  ======  =============  =============
+``clk``      SS      297.0 ps       284.3 ps
+``clk``      FF      173.7 ps       167.1 ps
+``reg_clk``  SS      64.6 ps        94.9 ps
+``reg_clk``  FF      39.0 ps        55.8 ps
+===========  ======  =============  =============
+
+Every port keeps a positive margin in both models (section 6.2). The least
+setup margin of a core port is 79.3 ps at ``rec_ready`` (release 1.1:
+82.3 ps at ``rst_n``), and the least hold margin 25.2 ps at ``reg_addr``
+(release 1.1: 20.8 ps at the ``reg_*`` inputs).
+
+9.5 What the SoC must change
+----------------------------
+
+* Floorplan. Nothing: the outline, pins and keep-out are release 1.1's.
+* Clocks. The SoC must balance ``clk`` to its new mean arrival, 12.7 ps
+  earlier at SS and 6.6 ps earlier at FF than at release 1.1, and
+  ``reg_clk`` 30.3 ps later at SS and 16.8 ps later at FF.
+* Timing models. The SoC must take release 1.2's Liberty models, netlist
+  and SPEF. The budgets and constraints do not change.
+* Software. The driver can read ``REVISION`` to tell release 1.2 and its
+  metal-only successors from release 1.1.

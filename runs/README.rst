@@ -21,7 +21,11 @@ placement scripts with regions of their own on the scan netlist of
 flow with a change that run C then kept or dropped: the stitch ordered by
 the whole tree (1), by its trunk (2), and a setup margin at global route
 (3). Trial 2's sign-off figures are of ``--only slack``, and trial 1's are
-the flow's own.
+the flow's own. The row of `fixability`_ is the good netlist of its run
+against release 1.2, which the planted faults are compared with. The rows
+of `eco_d2_mix`_ are the release built with the faster spare mix (R) and
+drill D2's metal-only ECO on a faulted base built with that mix (D2), whose
+overflow, DRC and area are the base's.
 
 ======================  ==========  ===========  ==========  =========  ======  ========  ===  ===========
 Run                     RTL         Stage        WNS (ps)    TNS (ns)   Hold    Overflow  DRC  Area (um2)
@@ -59,6 +63,10 @@ Run                     RTL         Stage        WNS (ps)    TNS (ns)   Hold    
 `closure_1_1`_ (C)      4b578e4     sign-off     +28.8       0.0        +5.9    0         0    24,717
 `signoff_rel_1_1`_      4b578e4     sign-off     +28.8       0.0        +5.9    0         0    24,717
 `signoff_rel_1_1`_      4b578e4     release      +28.8       0.0        +5.9    0         0    24,717
+`fixability`_ (B)       4e96f6c     synthesis    -199 (est)  --         --      --        --   21,714
+`eco_d2_mix`_ (R)       3664a7b     GDS          +25.7       0.0        +3.6    0         0    24,999
+`eco_d2_mix`_ (D2)      3664a7b     sign-off     +34.1       0.0        +5.0    0         0    25,051
+                                    slack
 ======================  ==========  ===========  ==========  =========  ======  ========  ===  ===========
 
 .. _synth_first: synth_first.rst
@@ -80,3 +88,5 @@ Run                     RTL         Stage        WNS (ps)    TNS (ns)   Hold    
 .. _floorplan_read: floorplan_reading.rst
 .. _closure_1_1: closure_1_1.rst
 .. _signoff_rel_1_1: signoff_release_1_1.rst
+.. _fixability: fixability.rst
+.. _eco_d2_mix: eco_d2_mix.rst

@@ -4,18 +4,38 @@ irec,bench_dt16_cycles,91
 irec,bench_lanes,4
 irec,bench_turnaround_cycles,10
 irec,bench_workload_samples_per_cycle,2.624
-irec,cell_area_um2,14700.8
+irec,cell_area_um2,14974.3
 irec,core_area_um2,50021.5
 irec,cu32_lane_cycles,1020
 irec,die_area_um2,50021.5
 irec,dt16_overhead_cycles,27
 irec,excepted_endpoints,444
 irec,exceptions,10
-irec,hold_slack_ns,0.005915
+irec,hold_slack_ns,0.006371
 irec,max_delays_ns,0.888889
 irec,period_ns,0.888889
-irec,power_mw,66.5494
-irec,setup_slack_ns,0.028814
-irec,synth_cells,72080
-irec,timed_endpoints,91614
-irec,wire_length_um,777186
+irec,power_mw,66.553
+irec,setup_slack_ns,0.035108
+irec,synth_cells,72557
+irec,timed_endpoints,91888
+irec,wire_length_um,787902
+irec-d1,bench_cu32_cycles,255
+irec-d1,bench_dt16_cycles,91
+irec-d1,bench_lanes,4
+irec-d1,bench_turnaround_cycles,10
+irec-d1,bench_workload_samples_per_cycle,2.624
+irec-d1,cell_area_um2,14974.3
+irec-d1,core_area_um2,50021.5
+irec-d1,cu32_lane_cycles,1020
+irec-d1,die_area_um2,50021.5
+irec-d1,dt16_overhead_cycles,27
+irec-d1,excepted_endpoints,444
+irec-d1,exceptions,10
+irec-d1,hold_slack_ns,0.006369
+irec-d1,max_delays_ns,0.888889
+irec-d1,period_ns,0.888889
+irec-d1,power_mw,66.553
+irec-d1,setup_slack_ns,0.035108
+irec-d1,synth_cells,72739
+irec-d1,timed_endpoints,91888
+irec-d1,wire_length_um,787903

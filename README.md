@@ -7,49 +7,140 @@ and streams the reconstructed samples to deblocking. It is hardened as one
 flat ASAP7 macro at 1.125 GHz with seven SRAM macros. The lane count of 4
 follows the trial synthesis (`runs/place_lanes4.rst`).
 
-![Routed layout of irec at release 1.1](runs/layout.png)
+![Routed layout of irec at release 1.2](runs/layout.png)
 
-![Placed cells of irec by unit at release 1.1, with the macros, keep-out, pins and the regions of the reference file and window network](runs/floorplan.png)
+![Placed cells of irec by unit at release 1.2, with the spare cell islands in black, the macros, keep-out, pins and the regions of the reference file and window network](runs/floorplan.png)
 
-Both pictures are of release 1.1, drawn by `make layout_picture` from the
-closure build (run C, `runs/closure_1_1.rst`). The second shows the placement
-against the data flow: line banks on the north edge, the residual banks in
-the southwest, the reference file and window network in their columns, and
-the lanes, edge statistics and reconstruction to the east
-(`runs/floorplan_reading.rst` gives which registers sit where and why).
-Release 1.0's pictures are kept as `runs/layout_1_0.png`,
-`runs/floorplan_1_0.png` and `runs/congestion_1_0.png`.
+Both pictures are of release 1.2, drawn by `make layout_picture` from the
+build of `make signoff` in a clean clone of acb7bdd (`runs/signoff_1_2.rst`).
+The second shows the placement against the data flow: line banks on the
+north edge, the residual banks in the southwest, the reference file and
+window network in their columns, and the lanes, edge statistics and
+reconstruction to the east (`runs/floorplan_reading.rst` gives which
+registers sit where and why). The short black bars are the 65 spare cell
+islands, denser at the west inputs, the sequencer and the register bank.
+Release 1.1's pictures are kept as `runs/layout_1_1.png`,
+`runs/floorplan_1_1.png` and `runs/congestion_1_1.png`, and release 1.0's
+as `runs/*_1_0.png`.
 
 ## Targets
 
 The table lists the targets of the specification against the figures of
-release 1.1, commit 16636e3, with the run in `runs/` that gave each. Its
-release run (`runs/signoff_release_1_1.rst`) rebuilt run C of
-`runs/closure_1_1.rst` exactly, so the figures of both are the same.
+the release 1.2 candidate, commit acb7bdd, from `make signoff` in a clean
+clone (`runs/signoff_1_2.rst`, named signoff_1_2 below). Release 1.2's own
+release run has not been made yet (section Release 1.2).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks in `make signoff` and 31 in the release run, pending list empty | signoff_release_1_1 |
-| Setup at SS, 0.63 V, 100 C, 1.125 GHz, `func` | slack of 0 or more | +28.8 ps, TNS 0 | signoff_release_1_1 |
-| Hold at SS, TT and FF, both modes | slack of 0 or more | +5.9 ps (FF, both modes) | signoff_release_1_1 |
-| Subpartition turnaround | at most 10 cycles | 10 cycles, case `turnaround_kinds` | bench run `workload` in signoff_release_1_1 |
-| 32x32 CU without split | at most 1024 / lanes cycles (256) | 255 cycles | bench run `workload` in signoff_release_1_1 |
-| 16x16 CU in four 16x4 parts | at most 256 / lanes + 40 cycles (104) | 91 cycles | bench run `workload` in signoff_release_1_1 |
-| Global routing over the window network | no overflow, demand at most 85% of the window region's tracks on M2 to M5 | no overflow; M2 15.1%, M3 21.9%, M4 28.7%, M5 17.7% | signoff_release_1_1 |
-| Outline | 50,021.0 to 50,022.0 um2 | 250.020 x 200.070 um, 50,021.5 um2 | signoff_release_1_1 |
-| Port registers from the mean clock arrival | within 30 ps | within 6.0 ps | signoff_release_1_1 |
-| Static IR drop | at most 3% on each rail | 0.67%, an estimate (typical-only SRAM view) | signoff_release_1_1 |
-| SLVT share | at most 32% of cells | 9.9% of 81,988 cells | signoff_release_1_1 |
-| Placed cells | about 50,000 | 81,988 in the final DEF, 72,080 synthesized | signoff_release_1_1 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks in `make signoff`, pending list empty | signoff_1_2 |
+| Setup at SS, 0.63 V, 100 C, 1.125 GHz, `func` | slack of 0 or more | +35.1 ps, TNS 0 | signoff_1_2 |
+| Hold at SS, TT and FF, both modes | slack of 0 or more | +6.4 ps (FF, both modes) | signoff_1_2 |
+| Subpartition turnaround | at most 10 cycles | 10 cycles, case `turnaround_kinds` | bench run `workload` in signoff_1_2 |
+| 32x32 CU without split | at most 1024 / lanes cycles (256) | 255 cycles | bench run `workload` in signoff_1_2 |
+| 16x16 CU in four 16x4 parts | at most 256 / lanes + 40 cycles (104) | 91 cycles | bench run `workload` in signoff_1_2 |
+| Global routing over the window network | no overflow, demand at most 85% of the window region's tracks on M2 to M5 | no overflow; M2 14.6%, M3 22.5%, M4 29.7%, M5 18.4% | signoff_1_2 |
+| Outline | 50,021.0 to 50,022.0 um2 | 250.020 x 200.070 um, 50,021.5 um2, with release 1.1's LEF byte for byte | signoff_1_2 |
+| Port registers from the mean clock arrival | within 30 ps | within 9.8 ps | signoff_1_2 |
+| Static IR drop | at most 3% on each rail | 0.70%, an estimate (typical-only SRAM view) | signoff_1_2 |
+| SLVT share | at most 32% of cells | 7.9% of 84,662 cells | signoff_1_2 |
+| Placed cells | about 50,000 | 84,662 in the final DEF, 1,789 of them spares, 72,557 synthesized | signoff_1_2 |
+| Register to the nearest spare island | about 25 um | at most 21.0 um | signoff_1_2, section 4 |
 
 The specification's estimate of about 50,000 placed cells is not met. The
-built block holds 81,988 placed cells, of which 72,080 come from synthesis
-and the rest from scan, the clock trees and timing repair. The area study
-(`runs/area_study.rst`) gives where they lie: the reference builder with its
-running sums (19,151 synthesized cells), the four lanes (8,170), the
-residual unit (7,222), the window network (6,849), the sequencer (6,514)
-and the edge statistics (5,564) hold most of it, and each function that
-they hold is one that a mode or a job shape uses.
+built block holds 84,662 placed cells, of which 72,557 come from synthesis,
+1,789 are spares and the rest come from scan, the clock trees and timing
+repair. The area study (`runs/area_study.rst`) gives where release 1.1's
+cells lie: the reference builder with its running sums (19,151 synthesized
+cells), the four lanes (8,170), the residual unit (7,222), the window
+network (6,849), the sequencer (6,514) and the edge statistics (5,564) hold
+most of it, and each function that they hold is one that a mode or a job
+shape uses.
+
+## Release 1.2
+
+Release 1.2 prepares the block for fixes in metal alone, at release 1.1's
+function, throughput, turnaround and timing, on the same outline, pins and
+keep-out, so that the SoC takes it without a floorplan change. It adds:
+
+- the read-only register `REVISION` at 0x28, which reads `BASE` = 0x12 in
+  bits 15:8 and `METAL` = 0 in bits 7:0, each `METAL` bit a tie cell of its
+  own with a tie of the other value placed beside it (Interface
+  Specification, section 6, and Block Specification, section 16.1);
+- 65 islands of spare cells, 1,789 cells and 191.6 um2: two-input gates,
+  inverters, AO22 as the multiplexer, XOR and XNOR, AOI21 and OAI21, delay
+  cells for hold and 137 scan flip-flops, stitched into the `clk` chains
+  (Block Specification, sections 16.2 to 16.4);
+- a metal-only ECO stage and three drills that rehearse it, each with its
+  own make target and sign-off configuration (section 16.5, `eco.mk`,
+  `signoff/drill_d*.toml`).
+
+The candidate, commit acb7bdd, is signed off: `make signoff` in a clean
+clone gave `SIGNOFF PASS irec: 30 passed; not applicable: frozen, antenna,
+levels, record`, with the project's own checks passing
+(`runs/signoff_1_2.rst`). Its LEF is release 1.1's, byte for byte. The pins
+are placed from release 1.1's LEF (`flow/pins_1_1.tcl`, generated by
+`scripts/pins_from_lef.py`), because the pin placer's places follow the
+netlist and the first build of 1.2 moved them.
+
+The release commit, its clean `make signoff` and the `--release` run are
+not made yet, and the drills are not all signed off; the state of each is
+below. The open items stand in `tb/pending`.
+
+### Drills
+
+| Drill | Base | Fix | State |
+|---|---|---|---|
+| D1 | release 1.2 | `METAL` bit 0 from 0 to 1 (`eco/d1.patch`) | `SIGNOFF PASS irec-d1: 29 passed`, 0 cells added, removed, resized or moved, 2 nets rerouted, slack as the release's, `REVISION` reads 0x00001201 on its netlist (`runs/drill_d1.rst`) |
+| D2 | release 1.2 with `tests/faults/picture_realign_removed.patch` | the picture number compare back, with `METAL` 1 (`eco/d2.patch`): 12 spare flip-flops, 98 spare gates, 18 delay cells | on the first mix, setup -418.2 ps at SS (the fix over 5 islands of x1 RVT spares); on the west-input mix of 6d178fd, +34.1 ps setup and +5.0 ps hold in sign-off's slack check, 0 cells added, removed, resized or moved; whole sign-off not run (`runs/eco_d2_mix.rst`) |
+| D3 | release 1.2 with `tests/faults/staging_copy_late.patch` | a rewire around the extra register, with `METAL` 1 (`eco/d3.patch`), one spare inverter | a finding: setup -216 ps at SS, because the rewire puts the job-start logic ahead of the reference file's load-enable tree, and no metal-only fix was found that meets 1.125 GHz; equiv left 94 lane-product registers undecided (`tb/pending`, `runs/eco_d2_mix.rst`, section on D3) |
+
+After the candidate was signed off, drill D2 showed that the first mix could
+not carry its fix at speed, so the west input zone now takes a fast mix on
+every point of the half-pitch grid (6d178fd, 2,047 spare cells in 73 islands,
+222.4 um2). The candidate's figures above and in Block Specification section
+16 are of the first mix; the release is rebuilt and signed off on the new
+one, and D1 and D2 run again on it.
+
+### Fixability of the planted faults
+
+Each planted fault was synthesized against release 1.2's RTL and compared
+with it by register and by the function of every net
+(`runs/fixability.rst`, `make -f Makefile -f fixability.mk fixability`).
+The table sums it up, with the spare islands nearest each fix.
+
+| Fault | Registers removed / added | Fix | Fixable in metal | Islands |
+|---|---|---|---|---|
+| `turnaround_extra_cycle` | 0 / 1 | one pin of the extra register's load to logic 0 | yes, a rewire | none needed |
+| `staging_copy_late` | 0 / 1 | the extra register's 33 loads from its data input through a spare inverter | yes, a rewire (drill D3) | 07_07 |
+| `picture_realign_removed` | 12 / 0 | 12 flip-flops, about 77 gates, 4 spare buffers or wires at `res_picture[3:0]`, which the faulted build leaves unread | yes, with spare flip-flops (drill D2) | 01_07, 02_08, 01_09 |
+| `columns_not_exchanged` | 0 / 0 | one gate | yes | 07_05 |
+| `next_fetch_early` | 0 / 0 | one net to logic 0 fixes 99 of 157 wrong pins; the rest needs up to 610 gates as synthesized | no, as synthesized | 07_07, 06_08 |
+
+### Release 1.1 against release 1.2
+
+The table compares release 1.1's release run with the 1.2 candidate.
+
+| Figure | Release 1.1 (16636e3) | Release 1.2 candidate (acb7bdd) | Run for 1.2 |
+|---|---|---|---|
+| Synthesized cells at 4 lanes | 72,087 | 72,557 | signoff_1_2 |
+| Edge statistics, reference builder, window, lanes | 5,564, 19,151, 6,849, 8,170 cells | 5,493, 19,517, 6,770, 8,304 cells | cells by unit of the same build |
+| Sequencer, residual, reconstruction, left column, line buffer, registers | 6,514, 7,222, 5,317, 2,844, 3,759, 813 cells | 6,557, 7,228, 5,345, 2,888, 3,787, 815 cells | cells by unit of the same build |
+| Spare cells | none | 1,789 in 65 islands, 191.6 um2, 137 of them flip-flops | signoff_1_2, section 4 |
+| Placed cells | 81,988 | 84,662 | signoff_1_2 |
+| Cell area, SRAM area | 14,701 um2, 9,831.4 um2 | 14,974 um2, 9,831.4 um2 | signoff_1_2 |
+| Utilization | 49.41% | 49.96% | signoff_1_2 |
+| Power at TT on the workload, an estimate | 66.5 mW | 66.6 mW | signoff_1_2 |
+| Setup, `func`, SS / TT / FF | +28.8 / +189.8 / +244.7 ps | +35.1 / +178.4 / +232.5 ps | signoff_1_2 |
+| Hold, `func`, SS / TT / FF | +24.6 / +12.9 / +5.9 ps | +15.3 / +12.9 / +6.4 ps | signoff_1_2 |
+| Setup, `shift`, SS / TT / FF | +197.7 / +428.2 / +556.1 ps | +214.2 / +444.1 / +567.5 ps | signoff_1_2 |
+| Hold, `shift`, SS / TT / FF | +24.6 / +12.9 / +5.9 ps | +15.3 / +12.9 / +6.4 ps | signoff_1_2 |
+| Turnaround by kind of job change | 8 to 10 within a CU | 10 at most (bench run `workload`) | signoff_1_2 |
+| Workload rate | 2.624 samples a cycle | 2.624 samples a cycle | bench run `workload` |
+| Congestion over the window region, M2 / M3 / M4 / M5 | 15.1 / 21.9 / 28.7 / 17.7%, no overflow | 14.6 / 22.5 / 29.7 / 18.4%, no overflow | signoff_1_2 |
+| Static IR drop, an estimate | 0.67% | 0.70% | signoff_1_2 |
+| SLVT share | 9.9% of 81,988 cells | 7.9% of 84,662 cells | signoff_1_2 |
+| Wire length | 777,186 um | 787,902 um | signoff_1_2 |
+| CI time in a clean clone | 1,914 s, 14 steps | 2,002 s, 15 steps, at 25cd878 with an empty HOME beside drill D1's sign-off: 14 passed, and `check-outline` failed on the outline rule of 1.2's own netlist, since changed to release 1.1's frozen netlist (aac545e) and not yet rerun in CI | CI log of that clone |
 
 ## Release 1.1
 
@@ -206,6 +297,16 @@ release 1.0, commit 0d949b8, with the run in `runs/` that gave each.
 
 ## RTL freeze
 
+### Release 1.2
+
+Release 1.2 keeps release 1.1's frozen RTL but for one change, whose
+reason is the plan of release 1.2: without it no fix in metal alone could
+be told apart by software.
+
+| Commit | Change | Reason |
+|---|---|---|
+| 3664a7b | the read-only register `REVISION` at 0x28, `BASE` 0x12 from the package and `METAL` from eight `irec_metal_tie` instances | release 1.1 reads 0 at 0x28 like any unmapped address, so neither release 1.2 nor a later metal-only change could be told apart (design review ER-1) |
+
 ### Release 1.1
 
 The RTL of release 1.1 is frozen at commit 4b578e4 (`LANES` = 4). The
@@ -268,8 +369,8 @@ Every target writes under `build/`, which is not part of the repository.
 | Command | Result |
 |---|---|
 | `make synth` | synthesized netlist and cell count by unit |
-| `make floorplan` | outline, macros, keep-out, pins, power grid and scan flip-flops |
-| `make check-outline` | the fixed outline against the outline rule for the scan netlist |
+| `make floorplan` | outline, macros, keep-out, pins, power grid, scan flip-flops and the spare cell islands |
+| `make check-outline` | the fixed outline against the outline rule for release 1.1's frozen scan netlist, whose outline release 1.2 keeps |
 | `make place` (default) | global placement, scan stitching and detailed placement |
 | `make cts` | clock trees, SRAM clock lead, setup and hold repair |
 | `make route_global` | global route and the congestion report over the window network |
@@ -292,6 +393,10 @@ Every target writes under `build/`, which is not part of the repository.
 | `make check-bench-cases` | the reference index check of the testbench, shown failing on a narrowed range |
 | `make -C tests/unit/periphery` | unit tests of the residual buffer, line buffer, registers, skid buffer and reconstruction's line buffer write queue |
 | `make unit-write-queue` | the write queue test held full at 4 and 8 lanes, and its run with one expected write changed, which must fail |
+| `make unit-revision` | the `REVISION` register read at 0x28 to 0x2B on the RTL, and the same test expecting `METAL` 1, which must fail |
+| `make revision-netlist` | the `REVISION` test on a placed or final netlist (`PLACED_NETLIST`, `REVISION_METAL`) |
+| `make -f Makefile -f fixability.mk fixability` | each planted fault synthesized and compared with the release RTL by register and net function, with what its metal fix needs |
+| `make -f Makefile -f eco.mk drill-d1` (`-d2`, `-d3`) | a metal-only ECO drill: its base built by the flow in `build/drill_dN/base`, the ECO in `build/drill_dN/eco`; then `signoff run signoff/drill_dN.toml` (with `--record` the first time, since the record check needs the drill's rows in `runs/signoff.csv`) |
 | `make -C tests/unit/control` | loop test of the control and reference units at three traffic settings |
 | `make -C tests/unit/control dr5_fault` | the reference file hold check of the loop test, shown failing on a forced entry |
 | `tests/unit/prediction/run.sh` | prediction pipeline against the model's prediction |
@@ -303,7 +408,8 @@ Test command: `make ci`, which `.ci/run` calls after installing its packages.
 It runs sign-off's `lock`, `design`, `bench`, `coverage` and `mutants` checks,
 the testbench with its reference index, turnaround, queue and fetch probes
 and the index probe's bad input, the unit test of reconstruction's line
-buffer write queue and its bad input, the flow to the placed design, the
+buffer write queue and its bad input, the `REVISION` unit test and its bad
+input, the flow to the placed design, the
 placed design check, the equivalence of the
 placed netlist with the RTL, early sign-off of the placed DEF, the floorplan
 and scan check, the SLVT share, the four-state and scan shift simulations, and
@@ -321,9 +427,10 @@ own target in `checks.mk`.
 | `tb/` | top-level testbench and simulation models of kit cells |
 | `tests/cases/` | test cases written by the project |
 | `tests/faults/` | faults planted by sign-off, each caught by the testbench |
+| `eco/` | patches of the metal-only ECO drills |
 | `tests/unit/` | unit testbenches |
 | `constraints/` | timing constraints of the functional and shift modes |
-| `flow/` | layout scripts, from floorplan to the hand-off views |
+| `flow/` | layout scripts, from floorplan to the hand-off views and the metal-only ECO stage, and the revision tie cells that synthesis reads |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration and the specification's limits |
 | `views/` | hand-off LEF and Liberty at SS and FF, written by `make handoff` |
