@@ -25,7 +25,12 @@ the flow's own. The row of `fixability`_ is the good netlist of its run
 against release 1.2, which the planted faults are compared with. The rows
 of `eco_d2_mix`_ are the release built with the faster spare mix (R) and
 drill D2's metal-only ECO on a faulted base built with that mix (D2), whose
-overflow, DRC and area are the base's.
+overflow, DRC and area are the base's. The commits that the rows of
+`fixability`_ (B) and `eco_d2_mix`_ name belong to an earlier checkout
+whose history did not land in this repository; its work was recovered as
+uncommitted files and committed here, the RTL as 6bcd951, and those builds
+cannot be remade from the names they give. The rows of `signoff_rel_1_2`_ are release 1.2's
+own, and its RTL commit is 6bcd951.
 
 ======================  ==========  ===========  ==========  =========  ======  ========  ===  ===========
 Run                     RTL         Stage        WNS (ps)    TNS (ns)   Hold    Overflow  DRC  Area (um2)
@@ -67,6 +72,7 @@ Run                     RTL         Stage        WNS (ps)    TNS (ns)   Hold    
 `eco_d2_mix`_ (R)       3664a7b     GDS          +25.7       0.0        +3.6    0         0    24,999
 `eco_d2_mix`_ (D2)      3664a7b     sign-off     +34.1       0.0        +5.0    0         0    25,051
                                     slack
+`signoff_rel_1_2`_      6bcd951     sign-off     +30.7       0.0        +5.8    0         0    24,814
 ======================  ==========  ===========  ==========  =========  ======  ========  ===  ===========
 
 .. _synth_first: synth_first.rst
@@ -90,3 +96,4 @@ Run                     RTL         Stage        WNS (ps)    TNS (ns)   Hold    
 .. _signoff_rel_1_1: signoff_release_1_1.rst
 .. _fixability: fixability.rst
 .. _eco_d2_mix: eco_d2_mix.rst
+.. _signoff_rel_1_2: signoff_release_1_2.rst

@@ -1,101 +1,76 @@
-=====================================
-Drill D1: METAL bit 0 in metal alone
-=====================================
+==========================================
+Drills D1 and D2 on release 1.2's spare mix
+==========================================
 
-1 Result
-========
+1 Runs
+======
 
-Drill D1 sets bit 0 of ``REVISION.METAL`` on release 1.2's layout by a
-metal-only change. ``eco/d1.patch`` raises ``REVISION_METAL`` from 8'h00 to
-8'h01 in a copy of the RTL. A clean clone of commit 4033b2d, with an empty
-build folder in the machine's cache, ran the drill and then its sign-off:
+Both drills were built by ``make -f Makefile -f eco.mk drill-d1`` and
+``drill-d2`` in the development tree at commit 2549778, with the build
+folder a link into the machine's cache, on 8 threads, one after the other
+(11:31 to 11:51 for D1 and 11:51 to 12:13 for D2 on 22 December 2026,
+beside ``make signoff`` of the release). Each base is built by the
+flow from its own copy of the RTL; D1's base is the release RTL and D2's
+the RTL with ``tests/faults/picture_realign_removed.patch``. The ECO
+stage ran on each base's routed database.
 
-::
+Sign-off ran only ``signoff run signoff/drill_dN.toml --only
+frozen,slack,goals --out build/signoff/only_dN -j 2`` on each (14:20 to
+15:48, both together, beside the release run and CI). Whole sign-offs of
+the drills on this mix were not run. In both runs ``goals`` failed,
+4 of 8 items passing: the four cell goals passed, and the four goals of the
+limits (turnaround, CU cycles, die area) had no figure because their bench
+and size checks were not in ``--only``. Both verdicts read ``SIGNOFF
+FAIL`` for that reason, and neither drill is signed off.
 
-  make -f Makefile -f eco.mk drill-d1 THREADS=8
-  signoff run signoff/drill_d1.toml -j 6 --record
+2 Results
+=========
 
-::
+=================================  ======================  ======================
+Figure                             D1                      D2
+=================================  ======================  ======================
+frozen (base layers, pins,         PASS, 3 of 3            PASS, 3 of 3
+outline)
+cells added, removed, resized,     0, 0, 0, 0              0, 0, 0, 0
+moved
+nets rerouted                      2                       202 (200 touched)
+Setup, func, SS / TT / FF (ps)     +30.7 / +169.0 / +232.8  +34.1 / +179.2 / +230.8
+Hold, func, SS / TT / FF (ps)      +26.2 / +15.3 / +5.8    +23.7 / +13.9 / +5.0
+Setup, shift, SS / TT / FF (ps)    +164.1 / +410.4 / +544.5  +227.0 / +433.5 / +546.9
+Hold, shift, FF (ps)               +5.8                    +5.0
+slack check                        PASS, 36 of 36          PASS, 36 of 36
+REVISION on the final netlist      0x00001201, PASS        0x00001201, PASS
+scan shift on the final netlist    1,597 cycles, PASS      1,596 cycles, PASS
+=================================  ======================  ======================
 
-  SIGNOFF PASS irec-d1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+Before the ECO, D1's base is the release (setup +30.7 ps, hold +5.8 ps,
+``runs/signoff_release_1_2.rst``). D2's faulted base was not timed by
+sign-off before its ECO. The REVISION and scan shift lines come from
+``make revision-netlist`` and ``make scanshift`` with
+``PLACED_NETLIST`` set to each ECO's ``final/irec.v``,
+``REVISION_METAL=1`` and the base's chain report.
 
-Its figures include ``cells_added``, ``cells_removed``, ``cells_resized``
-and ``cells_moved`` at 0, each a goal of the configuration, and
-``nets_rerouted`` at 2.
+3 Spares that D2 used
+=====================
 
-The first whole run, without ``--record``, passed every check but
-``record`` and ended ``SIGNOFF FAIL irec-d1 (not signed off): 29 passed;
-failed: record``, because ``runs/signoff.csv`` held no rows for
-``irec-d1``. The run with ``--record`` wrote them, and they are committed
-with this record.
+From ``build/drill_d2/eco/report.txt``: 12 spare flip-flops, 86
+gates (26 INV, 19 AO22, 16 AND2, 7 OR2, 7 AOI21, 4 OAI21, 3 NOR2, 2 XOR2,
+1 NAND2, 1 XNOR2) and 4 delay cells, with 317 pin connections and 90 nets
+created; after the edits 0 of 23,078 compared points differ. By island::
 
-2 The change
-============
+  Spare cells used by island
+    spare_01_06  AO22 1, INV 1, SDFH 2
+    spare_01_07  AND2 1, AO22 4, AOI21 1, HB1 3, INV 4, SDFH 2
+    spare_01_08  AND2 2, AO22 4, AOI21 1, HB1 1, INV 4, OAI21 2, SDFH 2, XNOR2 1
+    spare_01_09  AND2 3, AO22 4, INV 4, SDFH 2
+    spare_02_07  AND2 2, AO22 1, AOI21 1, INV 2, NOR2 1, OR2 2, SDFH 1, XOR2 1
+    spare_02_08  AND2 3, AO22 4, AOI21 2, INV 4, NOR2 2, OAI21 1, OR2 2, SDFH 1, XOR2 1
+    spare_02_09  AND2 2, AO22 1, INV 3, SDFH 2
+    spare_03_07  AND2 1, OR2 1
+    spare_03_08  AND2 1, AOI21 2, INV 4, NAND2 1, OAI21 1, OR2 2
+    spare_05_05  AND2 1
+    distance from the pins' centroid: mean 10.0 um, most 23.1 um
+  
 
-The drill's base is release 1.2 built anew by the flow in
-``build/drill_d1/base``. Its final DEF is the release candidate's
-(``runs/signoff_1_2.rst``), byte for byte. The ECO stage synthesized the
-patched RTL twice, as the flow does and onto the spare kinds, and the
-mapper found one change: the tie of ``METAL[0]``. It moved the tie's one
-load to the tie of the other value beside it, and used no spare gate.
-
-::
-
-  revision bits flipped 1
-  pin connections       1
-  points that differ after the edits, ties at their values: 0 of 23078
-  connect u_registers._0999_ B1 revision_metal_0_other
-
-The layout round changed the wiring of the two nets that the edit touched
-and of no other net. It added, removed, resized and moved no cell, and
-sign-off's ``frozen`` check found the base layers, pins and outline of the
-base's DEF unchanged.
-
-::
-
-  pin connections   1
-  nets touched      2 (all rounds)
-  nets rerouted     0 (wiring changed, not touched)
-  cells added       0
-  cells removed     0
-  cells resized     0
-  cells moved       0
-
-On the drill's final netlist the REVISION test read 0x00001201 (``make
-revision-netlist REVISION_METAL=1``, ``revision: PASS``) and the scan shift
-simulation passed through every chain (``scanshift: 1596 cycles, 0
-mismatches``).
-
-3 Timing before and after
-=========================
-
-The table gives sign-off's worst slack before the change (the release
-candidate, ``runs/signoff_1_2.rst``) and after it (this run). Only setup at
-TT in ``func`` moved, by 0.6 ps, and hold at SS by 0.1 ps or less.
-
-=======  ======  ===================  ===================
-Mode     Corner  Setup before, after  Hold before, after
-=======  ======  ===================  ===================
-func     SS      +35.1, +35.1 ps      +15.3, +15.3 ps
-func     TT      +178.4, +179.0 ps    +12.9, +12.9 ps
-func     FF      +232.5, +232.5 ps    +6.4, +6.4 ps
-shift    SS      +214.2, +214.2 ps    +15.3, +15.3 ps
-shift    TT      +444.1, +444.1 ps    +12.9, +12.9 ps
-shift    FF      +567.5, +567.5 ps    +6.4, +6.4 ps
-=======  ======  ===================  ===================
-
-4 Wall time
-===========
-
-=============================================  ===========
-Step                                           Time
-=============================================  ===========
-Base build, synthesis to GDS, 8 threads        9 min 42 s
-ECO stage: two syntheses, mapping, one layout  4 min 45 s
-round and the GDS merge
-Netlist simulations                            about 1 min
-Sign-off with ``--record``, 6 jobs             66 min
-=============================================  ===========
-
-The first whole run took 67 minutes. Both ran beside other jobs of the
-project on the same machine.
+D1 used no spare cell: one pin connection moves METAL bit 0 from its TIELO
+cell to the TIEHI beside it.

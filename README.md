@@ -12,12 +12,13 @@ follows the trial synthesis (`runs/place_lanes4.rst`).
 ![Placed cells of irec by unit at release 1.2, with the spare cell islands in black, the macros, keep-out, pins and the regions of the reference file and window network](runs/floorplan.png)
 
 Both pictures are of release 1.2, drawn by `make layout_picture` from the
-build of `make signoff` in a clean clone of acb7bdd (`runs/signoff_1_2.rst`).
+build of commit 2549778, whose final DEF equals that of `make signoff` in a
+clean clone of the same commit byte for byte (`runs/signoff_release_1_2.rst`).
 The second shows the placement against the data flow: line banks on the
 north edge, the residual banks in the southwest, the reference file and
 window network in their columns, and the lanes, edge statistics and
 reconstruction to the east (`runs/floorplan_reading.rst` gives which
-registers sit where and why). The short black bars are the 65 spare cell
+registers sit where and why). The short black bars are the 73 spare cell
 islands, denser at the west inputs, the sequencer and the register bank.
 Release 1.1's pictures are kept as `runs/layout_1_1.png`,
 `runs/floorplan_1_1.png` and `runs/congestion_1_1.png`, and release 1.0's
@@ -26,29 +27,29 @@ as `runs/*_1_0.png`.
 ## Targets
 
 The table lists the targets of the specification against the figures of
-the release 1.2 candidate, commit acb7bdd, from `make signoff` in a clean
-clone (`runs/signoff_1_2.rst`, named signoff_1_2 below). Release 1.2's own
-release run has not been made yet (section Release 1.2).
+release 1.2, commit 2549778: `make signoff` in a clean clone (named
+signoff_1_2 below) and the release run of the sign-off command on the same
+build (named release_1_2), both in `runs/signoff_release_1_2.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks in `make signoff`, pending list empty | signoff_1_2 |
-| Setup at SS, 0.63 V, 100 C, 1.125 GHz, `func` | slack of 0 or more | +35.1 ps, TNS 0 | signoff_1_2 |
-| Hold at SS, TT and FF, both modes | slack of 0 or more | +6.4 ps (FF, both modes) | signoff_1_2 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks in `make signoff`; SIGNOFF PASS, 31 checks in the release run, record 22 of 22, lock 3 of 3 | signoff_1_2, release_1_2 |
+| Setup at SS, 0.63 V, 100 C, 1.125 GHz, `func` | slack of 0 or more | +30.7 ps, TNS 0 | signoff_1_2 |
+| Hold at SS, TT and FF, both modes | slack of 0 or more | +5.8 ps (FF, both modes) | signoff_1_2 |
 | Subpartition turnaround | at most 10 cycles | 10 cycles, case `turnaround_kinds` | bench run `workload` in signoff_1_2 |
 | 32x32 CU without split | at most 1024 / lanes cycles (256) | 255 cycles | bench run `workload` in signoff_1_2 |
 | 16x16 CU in four 16x4 parts | at most 256 / lanes + 40 cycles (104) | 91 cycles | bench run `workload` in signoff_1_2 |
-| Global routing over the window network | no overflow, demand at most 85% of the window region's tracks on M2 to M5 | no overflow; M2 14.6%, M3 22.5%, M4 29.7%, M5 18.4% | signoff_1_2 |
+| Global routing over the window network | no overflow, demand at most 85% of the window region's tracks on M2 to M5 | no overflow; M2 14.2%, M3 22.6%, M4 29.3%, M5 18.8% | signoff_1_2 |
 | Outline | 50,021.0 to 50,022.0 um2 | 250.020 x 200.070 um, 50,021.5 um2, with release 1.1's LEF byte for byte | signoff_1_2 |
-| Port registers from the mean clock arrival | within 30 ps | within 9.8 ps | signoff_1_2 |
-| Static IR drop | at most 3% on each rail | 0.70%, an estimate (typical-only SRAM view) | signoff_1_2 |
-| SLVT share | at most 32% of cells | 7.9% of 84,662 cells | signoff_1_2 |
-| Placed cells | about 50,000 | 84,662 in the final DEF, 1,789 of them spares, 72,557 synthesized | signoff_1_2 |
-| Register to the nearest spare island | about 25 um | at most 21.0 um | signoff_1_2, section 4 |
+| Port registers from the mean clock arrival | within 30 ps | within 9.6 ps | signoff_1_2 |
+| Static IR drop | at most 3% on each rail | 0.74%, an estimate (typical-only SRAM view) | signoff_1_2 |
+| SLVT share | at most 32% of cells | 8.9% of 85,103 cells | signoff_1_2 |
+| Placed cells | about 50,000 | 85,103 in the final DEF, 2,047 of them spares, 72,557 synthesized | signoff_1_2 |
+| Register to the nearest spare island | about 25 um | at most 21.2 um | signoff_1_2, section 4 |
 
 The specification's estimate of about 50,000 placed cells is not met. The
-built block holds 84,662 placed cells, of which 72,557 come from synthesis,
-1,789 are spares and the rest come from scan, the clock trees and timing
+built block holds 85,103 placed cells, of which 72,557 come from synthesis,
+2,047 are spares and the rest come from scan, the clock trees and timing
 repair. The area study (`runs/area_study.rst`) gives where release 1.1's
 cells lie: the reference builder with its running sums (19,151 synthesized
 cells), the four lanes (8,170), the residual unit (7,222), the window
@@ -66,40 +67,52 @@ keep-out, so that the SoC takes it without a floorplan change. It adds:
   bits 15:8 and `METAL` = 0 in bits 7:0, each `METAL` bit a tie cell of its
   own with a tie of the other value placed beside it (Interface
   Specification, section 6, and Block Specification, section 16.1);
-- 65 islands of spare cells, 1,789 cells and 191.6 um2: two-input gates,
+- 73 islands of spare cells, 2,047 cells and 222.4 um2: two-input gates,
   inverters, AO22 as the multiplexer, XOR and XNOR, AOI21 and OAI21, delay
-  cells for hold and 137 scan flip-flops, stitched into the `clk` chains
-  (Block Specification, sections 16.2 to 16.4);
+  cells for hold and 146 scan flip-flops, stitched into the `clk` chains,
+  with a fast SLVT mix on a half-pitch grid in the west input zone (Block
+  Specification, sections 16.2 to 16.4);
 - a metal-only ECO stage and three drills that rehearse it, each with its
   own make target and sign-off configuration (section 16.5, `eco.mk`,
   `signoff/drill_d*.toml`).
 
-The candidate, commit acb7bdd, is signed off: `make signoff` in a clean
-clone gave `SIGNOFF PASS irec: 30 passed; not applicable: frozen, antenna,
-levels, record`, with the project's own checks passing
-(`runs/signoff_1_2.rst`). Its LEF is release 1.1's, byte for byte. The pins
-are placed from release 1.1's LEF (`flow/pins_1_1.tcl`, generated by
-`scripts/pins_from_lef.py`), because the pin placer's places follow the
-netlist and the first build of 1.2 moved them.
+Release 1.2 is commit 2549778. In a clean clone of it, `make signoff`
+rebuilt the design from synthesis to GDS and the views and gave `SIGNOFF
+PASS irec: 29 passed; not applicable: lock, frozen, antenna, levels,
+record`, with the project's own checks passing; the lock check was not
+applicable there only because that clone stood outside the project's tree.
+The figures it wrote with `--record` are committed in fbce84b. The release
+run of the sign-off command on the same build, at fbce84b, gave
+`SIGNOFF PASS irec: 31 passed; not applicable: frozen, antenna, levels`,
+with the lock, rebuilt and record checks passing, in 74 minutes (`runs/signoff_release_1_2.rst`). Its LEF is release 1.1's,
+byte for byte. The pins are placed from release 1.1's LEF
+(`flow/pins_1_1.tcl`, generated by `scripts/pins_from_lef.py`), because the
+pin placer's places follow the netlist and the first build of 1.2 moved
+them.
 
-The release commit, its clean `make signoff` and the `--release` run are
-not made yet, and the drills are not all signed off; the state of each is
-below. The open items stand in `tb/pending`.
+Hold at FF is +5.8 ps in both modes, 0.1 ps below release 1.1's +5.9 ps,
+which the plan names as a floor. The path is `u_window.p2_span[29]` to
+`u_window.span[29]`, between two gated branches of the window network's
+clock whose skew the spare islands moved (`runs/signoff_release_1_2.rst`,
+section 3). Setup at SS in `func` is +30.7 ps, above release 1.1's +28.8 ps.
+
+Release 1.2 is not complete: drill D3 does not pass its sign-off, and drills
+D1 and D2 have not had a whole sign-off on the release's spare mix. The
+open items stand in `tb/pending` and in section Drills.
 
 ### Drills
 
 | Drill | Base | Fix | State |
 |---|---|---|---|
-| D1 | release 1.2 | `METAL` bit 0 from 0 to 1 (`eco/d1.patch`) | `SIGNOFF PASS irec-d1: 29 passed`, 0 cells added, removed, resized or moved, 2 nets rerouted, slack as the release's, `REVISION` reads 0x00001201 on its netlist (`runs/drill_d1.rst`) |
-| D2 | release 1.2 with `tests/faults/picture_realign_removed.patch` | the picture number compare back, with `METAL` 1 (`eco/d2.patch`): 12 spare flip-flops, 98 spare gates, 18 delay cells | on the first mix, setup -418.2 ps at SS (the fix over 5 islands of x1 RVT spares); on the west-input mix of 6d178fd, +34.1 ps setup and +5.0 ps hold in sign-off's slack check, 0 cells added, removed, resized or moved; whole sign-off not run (`runs/eco_d2_mix.rst`) |
-| D3 | release 1.2 with `tests/faults/staging_copy_late.patch` | a rewire around the extra register, with `METAL` 1 (`eco/d3.patch`), one spare inverter | a finding: setup -216 ps at SS, because the rewire puts the job-start logic ahead of the reference file's load-enable tree, and no metal-only fix was found that meets 1.125 GHz; equiv left 94 lane-product registers undecided (`tb/pending`, `runs/eco_d2_mix.rst`, section on D3) |
+| D1 | release 1.2 | `METAL` bit 0 from 0 to 1 (`eco/d1.patch`) | `make -f Makefile -f eco.mk drill-d1` built at fbce84b's tree; `signoff run signoff/drill_d1.toml --only frozen,slack,goals`: frozen 3 of 3, slack 36 of 36, setup +30.7 ps and hold +5.8 ps as the release's, 0 cells added, removed, resized or moved, 2 nets rerouted; goals failed only on the four figures that the bench and size checks give, which `--only` did not run. `REVISION` reads 0x00001201 on its final netlist and the scan shift passes. Whole sign-off not run on this mix (`runs/drill_d1.rst`) |
+| D2 | release 1.2 with `tests/faults/picture_realign_removed.patch` | the picture number compare back, with `METAL` 1 (`eco/d2.patch`): 12 spare flip-flops, 86 spare gates, 4 delay cells over 10 islands | same run: frozen and slack pass, setup +34.1 ps at SS, hold +5.0 ps at FF, 0 cells added, removed, resized or moved, 202 nets rerouted (200 touched); `REVISION` reads `METAL` 1 and the scan shift passes on its final netlist. Whole sign-off not run (`runs/drill_d1.rst`, section D2) |
+| D3 | release 1.2 with `tests/faults/staging_copy_late.patch` | a rewire around the extra register, with `METAL` 1 (`eco/d3.patch`), one spare inverter | a finding, not rebuilt on the release's mix: setup -216 ps at SS on the earlier try, because the rewire puts the job-start logic ahead of the reference file's load-enable tree, and no metal-only fix was found that meets 1.125 GHz; equiv left 94 lane-product registers undecided (`tb/pending`, `runs/eco_d2_mix.rst`, section on D3) |
 
-After the candidate was signed off, drill D2 showed that the first mix could
-not carry its fix at speed, so the west input zone now takes a fast mix on
-every point of the half-pitch grid (6d178fd, 2,047 spare cells in 73 islands,
-222.4 um2). The candidate's figures above and in Block Specification section
-16 are of the first mix; the release is rebuilt and signed off on the new
-one, and D1 and D2 run again on it.
+After a first candidate on a mix of 65 islands of x1 RVT spares, drill D2
+missed setup at SS by 418 ps, so the west input zone now takes a fast mix
+on every point of the half-pitch grid (`runs/eco_d2_mix.rst`). That first
+candidate was signed off in an earlier checkout whose history did not land
+here; its record is not kept, and every figure above is of the release.
 
 ### Fixability of the planted faults
 
@@ -118,29 +131,30 @@ The table sums it up, with the spare islands nearest each fix.
 
 ### Release 1.1 against release 1.2
 
-The table compares release 1.1's release run with the 1.2 candidate.
+The table compares release 1.1's release run with release 1.2's
+`make signoff` in a clean clone (signoff_1_2).
 
-| Figure | Release 1.1 (16636e3) | Release 1.2 candidate (acb7bdd) | Run for 1.2 |
+| Figure | Release 1.1 (16636e3) | Release 1.2 (2549778) | Run for 1.2 |
 |---|---|---|---|
 | Synthesized cells at 4 lanes | 72,087 | 72,557 | signoff_1_2 |
 | Edge statistics, reference builder, window, lanes | 5,564, 19,151, 6,849, 8,170 cells | 5,493, 19,517, 6,770, 8,304 cells | cells by unit of the same build |
 | Sequencer, residual, reconstruction, left column, line buffer, registers | 6,514, 7,222, 5,317, 2,844, 3,759, 813 cells | 6,557, 7,228, 5,345, 2,888, 3,787, 815 cells | cells by unit of the same build |
-| Spare cells | none | 1,789 in 65 islands, 191.6 um2, 137 of them flip-flops | signoff_1_2, section 4 |
-| Placed cells | 81,988 | 84,662 | signoff_1_2 |
-| Cell area, SRAM area | 14,701 um2, 9,831.4 um2 | 14,974 um2, 9,831.4 um2 | signoff_1_2 |
-| Utilization | 49.41% | 49.96% | signoff_1_2 |
-| Power at TT on the workload, an estimate | 66.5 mW | 66.6 mW | signoff_1_2 |
-| Setup, `func`, SS / TT / FF | +28.8 / +189.8 / +244.7 ps | +35.1 / +178.4 / +232.5 ps | signoff_1_2 |
-| Hold, `func`, SS / TT / FF | +24.6 / +12.9 / +5.9 ps | +15.3 / +12.9 / +6.4 ps | signoff_1_2 |
-| Setup, `shift`, SS / TT / FF | +197.7 / +428.2 / +556.1 ps | +214.2 / +444.1 / +567.5 ps | signoff_1_2 |
-| Hold, `shift`, SS / TT / FF | +24.6 / +12.9 / +5.9 ps | +15.3 / +12.9 / +6.4 ps | signoff_1_2 |
+| Spare cells | none | 2,047 in 73 islands, 222.4 um2, 146 of them flip-flops | signoff_1_2, section 4 |
+| Placed cells | 81,988 | 85,103 | signoff_1_2 |
+| Cell area, SRAM area | 14,701 um2, 9,831.4 um2 | 14,982.7 um2, 9,831.4 um2 | signoff_1_2 |
+| Utilization | 49.41% | 49.98% | signoff_1_2 |
+| Power at TT on the workload, an estimate | 66.5 mW | 66.29 mW | signoff_1_2 |
+| Setup, `func`, SS / TT / FF | +28.8 / +189.8 / +244.7 ps | +30.7 / +168.8 / +232.8 ps | signoff_1_2 |
+| Hold, `func`, SS / TT / FF | +24.6 / +12.9 / +5.9 ps | +26.2 / +15.3 / +5.8 ps | signoff_1_2 |
+| Setup, `shift`, SS / TT / FF | +197.7 / +428.2 / +556.1 ps | +164.1 / +410.4 / +544.5 ps | signoff_1_2 |
+| Hold, `shift`, SS / TT / FF | +24.6 / +12.9 / +5.9 ps | +26.2 / +15.3 / +5.8 ps | signoff_1_2 |
 | Turnaround by kind of job change | 8 to 10 within a CU | 10 at most (bench run `workload`) | signoff_1_2 |
 | Workload rate | 2.624 samples a cycle | 2.624 samples a cycle | bench run `workload` |
-| Congestion over the window region, M2 / M3 / M4 / M5 | 15.1 / 21.9 / 28.7 / 17.7%, no overflow | 14.6 / 22.5 / 29.7 / 18.4%, no overflow | signoff_1_2 |
-| Static IR drop, an estimate | 0.67% | 0.70% | signoff_1_2 |
-| SLVT share | 9.9% of 81,988 cells | 7.9% of 84,662 cells | signoff_1_2 |
-| Wire length | 777,186 um | 787,902 um | signoff_1_2 |
-| CI time in a clean clone | 1,914 s, 14 steps | 2,002 s, 15 steps, at 25cd878 with an empty HOME beside drill D1's sign-off: 14 passed, and `check-outline` failed on the outline rule of 1.2's own netlist, since changed to release 1.1's frozen netlist (aac545e) and not yet rerun in CI | CI log of that clone |
+| Congestion over the window region, M2 / M3 / M4 / M5 | 15.1 / 21.9 / 28.7 / 17.7%, no overflow | 14.2 / 22.6 / 29.3 / 18.8%, no overflow | signoff_1_2 |
+| Static IR drop, an estimate | 0.67% | 0.74% | signoff_1_2 |
+| SLVT share | 9.9% of 81,988 cells | 8.9% of 85,103 cells | signoff_1_2 |
+| Wire length | 777,186 um | 778,876 um | signoff_1_2 |
+| CI time in a clean clone | 1,914 s, 14 steps | 1,836 s, 15 of 15 steps passed, at fbce84b in a clean clone with an empty HOME, beside the release run | CI log of that clone |
 
 ## Release 1.1
 
@@ -305,7 +319,7 @@ be told apart by software.
 
 | Commit | Change | Reason |
 |---|---|---|
-| 3664a7b | the read-only register `REVISION` at 0x28, `BASE` 0x12 from the package and `METAL` from eight `irec_metal_tie` instances | release 1.1 reads 0 at 0x28 like any unmapped address, so neither release 1.2 nor a later metal-only change could be told apart (design review ER-1) |
+| 6bcd951 | the read-only register `REVISION` at 0x28, `BASE` 0x12 from the package and `METAL` from eight `irec_metal_tie` instances | release 1.1 reads 0 at 0x28 like any unmapped address, so neither release 1.2 nor a later metal-only change could be told apart (design review ER-1) |
 
 ### Release 1.1
 
