@@ -344,7 +344,7 @@ same columns as section 1.
      - Spare flip-flops are scan flip-flops placed before the stitch, with
        D tied, and stitched into the ``clk`` chains.
      - ``make check-floorplan`` on release 1.2's placement: 22,094 of
-       22,094 scan flip-flops on chains, 137 of them spares; ``make
+       22,094 scan flip-flops on chains, 137 of them spares (on the first mix; 146 on the release's); ``make
        scanshift`` on its final netlist
    * - ER-4
      - The routed-database ECO of release 1.1 ends with a setup pass that
@@ -365,6 +365,6 @@ same columns as section 1.
        0.18 um2.
      - medium
      - Spare area and utilization are derived from the chosen mix.
-     - Block Specification section 16.3: 1,789 spare cells of 191.6 um2;
-       sign-off's ``utilisation_pct`` of 49.96% against 49.41% at release
-       1.1 (``runs/signoff_1_2.rst``), the plan's figure of about 50%
+     - Block Specification section 16.3: 2,047 spare cells of 222.4 um2;
+       sign-off's ``utilisation_pct`` of 49.98% against 49.41% at release
+       1.1 (``runs/signoff_release_1_2.rst``), the plan's figure of about 50%

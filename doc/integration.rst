@@ -28,8 +28,8 @@ The ports, formats and registers are specified in the Interface
 Specification, and the block's sizes and budgets in the Block Specification.
 
 These notes describe release 1.2. Its layout figures come from the build of
-``make signoff`` in a clean clone of commit acb7bdd, the release 1.2
-candidate (``runs/signoff_1_2.rst``), and its power, drop and timing figures
+``make signoff`` in a clean clone of commit 2549778, release 1.2
+(``runs/signoff_release_1_2.rst``), and its power, drop and timing figures
 from the sign-off command's run on that build. Release 1.2 keeps release
 1.1's outline, pins, keep-out, port budgets and constraints, and adds the
 ``REVISION`` register, spare cells and a metal-only ECO path. Section 9
@@ -275,11 +275,11 @@ sign-off command's run on it. Power comes from the activity of the bench run
 =====================================  ====================
 Figure                                 Value
 =====================================  ====================
-Total power, ``workload`` at TT        66.6 mW
+Total power, ``workload`` at TT        66.29 mW
 of which the seven SRAMs               50.2 mW
 Leakage at TT                          1.00 mW
-Static drop, VDD, from the M7 pins     0.70% (4.9 mV)
-Static drop, VSS, from the M7 pins     0.64% (4.5 mV)
+Static drop, VDD, from the M7 pins     0.74% (5.2 mV)
+Static drop, VSS, from the M7 pins     not read from this run
 =====================================  ====================
 
 5.5 Scan
@@ -307,9 +307,10 @@ release 1.2 build's final netlist shifted 128 bits through every chain in
 5.6 Threshold voltages
 ----------------------
 
-The block mixes three threshold flavours. Of the 84,662 placed cells of the
-release 1.2 build's final DEF, 14,353 are LVT, 63,651 RVT and 6,658 SLVT
-(7.9%, against a limit of 32%). Every spare cell is RVT. The SRAMs have one flavour only.
+The block mixes three threshold flavours. Of the 85,103 placed cells of the
+release 1.2 build's final DEF, 15,650 are LVT, 61,870 RVT and 7,583 SLVT
+(8.9%, against a limit of 32%). The spare cells of the west input zone are
+SLVT and the others RVT. The SRAMs have one flavour only.
 
 6 Views
 =======
@@ -382,32 +383,33 @@ port timing, and timing at other transitions and loads.
 7 Sign-off and its limits
 ==========================
 
-The release 1.2 candidate, commit acb7bdd, is signed off: in a clean clone
-of it, ``make signoff`` rebuilt the layout and the views and ran the
-sign-off command and the project's own checks (``runs/signoff_1_2.rst``).
-Release 1.2's own release commit and release run are not made yet.
+Release 1.2, commit 2549778, is signed off: in a clean clone of it,
+``make signoff`` rebuilt the layout and the views and ran the sign-off
+command and the project's own checks, and the release run on the same build
+at fbce84b passed (``runs/signoff_release_1_2.rst``).
 
 ::
 
-  SIGNOFF PASS irec: 30 passed; not applicable: frozen, antenna, levels, record
+  SIGNOFF PASS irec: 29 passed; not applicable: lock, frozen, antenna, levels, record
+  SIGNOFF PASS irec: 31 passed; not applicable: frozen, antenna, levels
 
 Release 1.1 stays signed off at commit 16636e3
 (``runs/signoff_release_1_1.rst``) and release 1.0 at 0d949b8
 (``runs/signoff_release.rst``).
 
-The table gives the worst slack of the release 1.2 candidate in each mode
+The table gives the worst slack of release 1.2 in each mode
 and corner, on sign-off's own extraction with 5% OCV. TNS is 0 in every
 mode and corner.
 
 =======  ======  ==============  ==============
 Mode     Corner  Setup           Hold
 =======  ======  ==============  ==============
-func     SS      +35.1 ps        +15.3 ps
-func     TT      +178.4 ps       +12.9 ps
-func     FF      +232.5 ps       +6.4 ps
-shift    SS      +214.2 ps       +15.3 ps
-shift    TT      +444.1 ps       +12.9 ps
-shift    FF      +567.5 ps       +6.4 ps
+func     SS      +30.7 ps        +26.2 ps
+func     TT      +168.8 ps       +15.3 ps
+func     FF      +232.8 ps       +5.8 ps
+shift    SS      +164.1 ps       +26.2 ps
+shift    TT      +410.4 ps       +15.3 ps
+shift    FF      +544.5 ps       +5.8 ps
 =======  ======  ==============  ==============
 
 The sign-off command runs at SS, TT and FF in both modes. These parts of it
@@ -589,10 +591,10 @@ come with new timing models, netlist, SPEF and GDS.
 9.2 Spare cells and the ECO path
 --------------------------------
 
-65 islands of spare cells, 1,789 cells and 191.6 um2, stand on a grid over
+73 islands of spare cells, 2,047 cells and 222.4 um2, stand on a grid over
 the rows, denser at the west inputs, the sequencer and the register bank
-(Block Specification, section 16). Their 137 flip-flops are on the ``clk``
-chains, which is why the chains are 9 flip-flops longer than at release 1.1.
+(Block Specification, section 16). Their 146 flip-flops are on the ``clk``
+chains, which are longer than at release 1.1 by that count spread over the chains.
 Idle spare gates, whose inputs are tied, draw leakage only. The spare
 flip-flops are clocked like every other register.
 
@@ -614,11 +616,11 @@ the model's own SRAM energy left out.
 ==========================================  ========
 Part                                        Power
 ==========================================  ========
-Logic, clock tree and leakage               16.3 mW
+Logic, clock tree and leakage               16.1 mW
 SRAMs, the model's own clock energy         22.2 mW (3.2 mW a macro)
 SRAMs, the specification's 4 mW a macro     28.0 mW
-Sign-off figure                             66.6 mW
-Block by the specification's assumption     44.3 mW
+Sign-off figure                             66.3 mW
+Block by the specification's assumption     44.1 mW
 ==========================================  ========
 
 9.4 Clocks and port timing

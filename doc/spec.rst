@@ -1496,13 +1496,13 @@ The table gives the spare cells of the release build.
 ==========================  ==========
 Figure                      Value
 ==========================  ==========
-Islands                     65 (36 dense, 29 standard)
-Spare cells                 1,789, of which 166 ties
-Spare flip-flops            137
-Spare cell area             191.6 um2
-Utilization, cells and      49.59% (49.21% without spares)
+Islands                     73, 15 of them the fast mix of the west input zone
+Spare cells                 2,047, of which 190 ties
+Spare flip-flops            146
+Spare cell area             222.4 um2
+Utilization, cells and      49.61% (49.16% without spares)
 SRAMs over the die
-Register to island centre   at most 21.0 um, median 9.6 um
+Register to island centre   at most 21.2 um, median 9.2 um
 ==========================  ==========
 
 The plan's estimate was about 1,200 cells and 250 um2. The mix above has
