@@ -308,3 +308,8 @@ signoff:
 FORCE:
 
 include checks.mk
+
+# Metal-only ECO drills (make drill-d1 to drill-d3) and the fixability of
+# the planted faults (make fixability)
+include eco.mk
+include fixability.mk

@@ -5,6 +5,9 @@
 # Each drill has its own folder beside the flow's build: the base layout in
 # base/, built by the normal flow from the release RTL or a faulted copy, and
 # the ECO in eco/, from the base's RTL with the drill's patch from eco/.
+ifndef IREC_ECO_MK
+IREC_ECO_MK := 1
+
 DRILLS       ?= $(dir $(BUILD))
 ECO_ROUNDS   := 3
 SPARE_SKIP   := TIELO|SDFH
@@ -119,7 +122,7 @@ endef
 # D1 flips METAL bit 0 on the release's own layout.
 drill-d1:
 	$(call drill_base,$(DRILLS)drill_d1/base,)
-	$(MAKE) -f Makefile -f eco.mk eco-d1
+	$(MAKE) eco-d1
 
 eco-d1:
 	$(call drill_eco,$(DRILLS)drill_d1/base,$(DRILLS)drill_d1/eco,$(DRILLS)drill_d1/base/rtl,eco/d1.patch)
@@ -128,7 +131,7 @@ eco-d1:
 # registers, with spare flops and gates.
 drill-d2:
 	$(call drill_base,$(DRILLS)drill_d2/base,tests/faults/picture_realign_removed.patch)
-	$(MAKE) -f Makefile -f eco.mk eco-d2
+	$(MAKE) eco-d2
 
 eco-d2:
 	$(call drill_eco,$(DRILLS)drill_d2/base,$(DRILLS)drill_d2/eco,$(DRILLS)drill_d2/base/rtl,eco/d2.patch)
@@ -136,7 +139,9 @@ eco-d2:
 # D3 mends the late staging copy by a rewire around its extra register.
 drill-d3:
 	$(call drill_base,$(DRILLS)drill_d3/base,tests/faults/staging_copy_late.patch)
-	$(MAKE) -f Makefile -f eco.mk eco-d3
+	$(MAKE) eco-d3
 
 eco-d3:
 	$(call drill_eco,$(DRILLS)drill_d3/base,$(DRILLS)drill_d3/eco,$(DRILLS)drill_d3/base/rtl,eco/d3.patch)
+
+endif

@@ -4,6 +4,9 @@
 
 # The good RTL is rtl/ of the tree named by FIXABILITY_SOURCE, with the file
 # list of its design.json. The placed layout gives the register positions.
+ifndef IREC_FIXABILITY_MK
+IREC_FIXABILITY_MK := 1
+
 FIXABILITY        = $(BUILD)/fixability
 FIXABILITY_SOURCE ?= .
 FIXABILITY_DEF    ?= $(BUILD)/6_place.def
@@ -48,8 +51,14 @@ $(FIXABILITY)/%/synth.done: tests/faults/%.patch $(addprefix $(FIXABILITY_SOURCE
 # Comparison, report and table
 # -----------------------------------------------------------------------------
 
-fixability: $(FIXABILITY)/good/synth.done $(foreach fault,$(FAULTS),$(FIXABILITY)/$(fault)/synth.done)
+fixability: $(FIXABILITY_DEF) $(FIXABILITY)/good/synth.done $(foreach fault,$(FAULTS),$(FIXABILITY)/$(fault)/synth.done)
 	python3 scripts/fixability.py $(FIXABILITY) $(FIXABILITY_DEF) $(FAULTS) --source $(FIXABILITY_SOURCE) \
 	    $(if $(FIXABILITY_COMMIT),--commit $(FIXABILITY_COMMIT)) --lef $(LEF) --liberty $(FIXABILITY_LIBERTY) \
 	    | tee $(FIXABILITY)/fixability.txt
 	@echo "fixability: $(FIXABILITY)/fixability.txt, $(FIXABILITY)/fixability.csv"
+
+# The placed layout of this build, when no other is named
+$(BUILD)/6_place.def: $(BUILD)/place_detail.done
+	@test -f $@
+
+endif
