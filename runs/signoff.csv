@@ -24,18 +24,18 @@ irec-d1,bench_dt16_cycles,91
 irec-d1,bench_lanes,4
 irec-d1,bench_turnaround_cycles,10
 irec-d1,bench_workload_samples_per_cycle,2.624
-irec-d1,cell_area_um2,14974.3
+irec-d1,cell_area_um2,14982.7
 irec-d1,core_area_um2,50021.5
 irec-d1,cu32_lane_cycles,1020
 irec-d1,die_area_um2,50021.5
 irec-d1,dt16_overhead_cycles,27
 irec-d1,excepted_endpoints,444
 irec-d1,exceptions,10
-irec-d1,hold_slack_ns,0.006369
+irec-d1,hold_slack_ns,0.005818
 irec-d1,max_delays_ns,0.888889
 irec-d1,period_ns,0.888889
-irec-d1,power_mw,66.553
-irec-d1,setup_slack_ns,0.035108
+irec-d1,power_mw,66.2902
+irec-d1,setup_slack_ns,0.030742
 irec-d1,synth_cells,72739
-irec-d1,timed_endpoints,91888
-irec-d1,wire_length_um,787903
+irec-d1,timed_endpoints,91906
+irec-d1,wire_length_um,778877
