@@ -774,9 +774,13 @@ class Eco:
         for port, value in base.held.items():
             if port in base.inputs:
                 excluded |= base.fanout(base.net(port), 10 ** 9)[2]
+        self.scan_nets = set()
         for net, loads in base.loads.items():
-            if any(pin in ("CLK", "SI") for _, pin in loads):
+            if any(pin == "CLK" for _, pin in loads):
                 excluded.add(net)
+            elif any(pin == "SI" for _, pin in loads):
+                excluded.add(net)
+                self.scan_nets.add(net)
         for name, (stem, inputs, outputs) in base.gates.items():
             if stem == "ICG":
                 excluded.update(outputs.values())
@@ -838,6 +842,16 @@ class Eco:
                 source = "tie0" if not inverse.any() else self.lookup(inverse, plan.exclude)
             return plan.add(self, "INV", {"A": source}, value)
         source = self.new.driver.get(net)
+        if source not in self.new.gates:
+            # A register output that also feeds the scan chain is left out of
+            # the tables, but it still carries the register's value.
+            found = self.scan_lookup(value, plan.exclude)
+            if found is not None:
+                plan.memo[key] = found
+                return found
+            found = self.scan_lookup(inverse, plan.exclude)
+            if found is not None:
+                return plan.add(self, "INV", {"A": found}, value)
         if depth > 200 or source not in self.new.gates:
             plan.findings.append(f"no base net or spare gate gives {net} (driven by {source})")
             plan.memo[key] = "unmapped"
@@ -851,7 +865,21 @@ class Eco:
             plan.memo[key] = "unmapped"
             return "unmapped"
         mapped = {pin: self.build(input_net, plan, depth + 1) for pin, input_net in inputs.items()}
+        if "unmapped" in mapped.values():
+            plan.memo[key] = "unmapped"
+            return "unmapped"
         return plan.add(self, kind, mapped, value)
+
+    def scan_lookup(self, value, exclude):
+        if not hasattr(self, "scan_table"):
+            self.scan_table = {}
+            for net in sorted(self.scan_nets):
+                if self.base.driver.get(net) in self.base.flops:
+                    self.scan_table.setdefault(self.bsim.values[net].tobytes(), net)
+        net = self.scan_table.get(value.tobytes())
+        if net is None or net in exclude - self.excluded:
+            return None
+        return net
 
     def commit(self, plan, load_moves):
         """Adds a plan's gates to the base, moves loads, and simulates again."""
