@@ -36,6 +36,9 @@ define drill_base
 	$(if $(2),patch -p2 -s -d $(1)/rtl.new < $(2))
 	if [ -d $(1)/rtl ] && diff -rq $(1)/rtl $(1)/rtl.new > /dev/null; then rm -rf $(1)/rtl.new; \
 	else rm -rf $(1)/rtl && mv $(1)/rtl.new $(1)/rtl; fi
+	python3 -c 'import json, sys; design = json.load(open("design.json")); \
+	    design["files"] = [sys.argv[1] + "/" + name for name in design["files"]]; \
+	    json.dump(design, open(sys.argv[1] + "/design.json", "w"), indent=2)' $(1)
 	$(MAKE) route_global BUILD=$(1) RTL="$(addprefix $(1)/,$(RTL))" SYNTH_RTL="$(call drill_synth_rtl,$(1))" \
 	    || $(call drill_overflow,$(1))
 	$(MAKE) finish BUILD=$(1) RTL="$(addprefix $(1)/,$(RTL))" SYNTH_RTL="$(call drill_synth_rtl,$(1))"
@@ -136,12 +139,14 @@ drill-d2:
 eco-d2:
 	$(call drill_eco,$(DRILLS)drill_d2/base,$(DRILLS)drill_d2/eco,$(DRILLS)drill_d2/base/rtl,eco/d2.patch)
 
-# D3 mends the late staging copy by a rewire around its extra register.
+# D3 mends the late staging copy. D3_PATCH names the attempt.
+D3_PATCH ?= eco/d3.patch
+
 drill-d3:
 	$(call drill_base,$(DRILLS)drill_d3/base,tests/faults/staging_copy_late.patch)
 	$(MAKE) eco-d3
 
 eco-d3:
-	$(call drill_eco,$(DRILLS)drill_d3/base,$(DRILLS)drill_d3/eco,$(DRILLS)drill_d3/base/rtl,eco/d3.patch)
+	$(call drill_eco,$(DRILLS)drill_d3/base,$(DRILLS)drill_d3/eco,$(DRILLS)drill_d3/base/rtl,$(D3_PATCH))
 
 endif
