@@ -69,11 +69,13 @@ drill_overflow = { overflow=$$(sed -n 's/^Overflow over the whole die, M2 to M7:
 #
 # 1. The patch goes onto a copy of the base's RTL, with a design.json that
 #    names the copy, for sign-off.
-# 2. The changed RTL is synthesized twice: as the flow does, for sign-off's
-#    equivalence check, and onto the spare cells' kinds alone, for mapping.
-#    The kinds are read from the base's DEF.
+# 2. The changed RTL is synthesized onto the spare cells' kinds alone, for
+#    mapping. The kinds are read from the base's DEF.
 # 3. The mapper compares the mapping netlist with the base's final netlist
-#    and writes the pin edits on real spare cells.
+#    and writes the pin edits on real spare cells. The same change is made
+#    to the base's synthesized netlist, which sign-off's equivalence check
+#    reads as the design's synthesis: a new synthesis of the changed RTL
+#    would restructure logic that the layout keeps.
 # 4. Each round of the layout stage applies edits, routes the touched nets
 #    and times the result. A spare flop that misses hold gets spare delay
 #    cells in the next round, up to ECO_ROUNDS rounds in all.
@@ -81,20 +83,21 @@ drill_overflow = { overflow=$$(sed -n 's/^Overflow over the whole die, M2 to M7:
 #    the GDS is merged as in the finish stage.
 define drill_eco
 	rm -rf $(2)
-	mkdir -p $(2)/logs $(2)/synth $(2)/map/synth
+	mkdir -p $(2)/logs $(2)/map/synth
 	cp -r $(3) $(2)/rtl
 	patch -p1 -d $(2) < $(4)
 	python3 -c 'import json, sys; design = json.load(open("design.json")); \
 	    design["files"] = [sys.argv[1] + "/" + name for name in design["files"]]; \
 	    json.dump(design, open(sys.argv[1] + "/design.json", "w"), indent=2)' $(2)
 
-	$(call run_synthesis,$(2)/synth,$(FUNC_SDC),$(call drill_synth_rtl,$(2))) > $(2)/logs/synth.log 2>&1
 	IREC_SYNTH_CELLS="$$(sed -n 's/^ *- spare_[0-9]*_[0-9]*_[a-z0-9]* \([A-Za-z0-9_]*\) .*/\1/p' $(1)/final/irec.def \
 	    | sort -u | grep -v -E '^($(SPARE_SKIP))' | tr '\n' ' ')" \
 	    $(call run_synthesis,$(2)/map/synth,$(FUNC_SDC),$(call drill_synth_rtl,$(2))) > $(2)/logs/map_synth.log 2>&1
 
 	python3 scripts/eco_map.py --base $(1)/final/irec.v --new $(2)/map/synth/irec.v \
 	    --def $(1)/final/irec.def --out $(2)/map 2>&1 | tee $(2)/logs/map.log
+	python3 scripts/eco_synth.py --base $(1)/synth/irec.v --new $(2)/map/synth/irec.v \
+	    --out $(2)/synth_eco/irec.v 2>&1 | tee $(2)/logs/eco_synth.log
 
 	cp $(2)/map/edits.txt $(2)/eco_round1.txt
 	@round=1; start=$(1)/final/irec.odb; \

@@ -11,7 +11,7 @@ design   = "build/drill_d2/eco/design.json"
 patience = 3
 
 [files]
-synth = "build/drill_d2/eco/synth/irec.v"
+synth = "build/drill_d2/eco/synth_eco/irec.v"
 def   = "build/drill_d2/eco/final/irec.def"
 gds   = "build/drill_d2/eco/final/irec.gds"
 
