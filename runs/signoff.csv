@@ -39,3 +39,23 @@ irec-d1,setup_slack_ns,0.030742
 irec-d1,synth_cells,72739
 irec-d1,timed_endpoints,91906
 irec-d1,wire_length_um,778877
+irec-d2,bench_cu32_cycles,255
+irec-d2,bench_dt16_cycles,91
+irec-d2,bench_lanes,4
+irec-d2,bench_turnaround_cycles,10
+irec-d2,bench_workload_samples_per_cycle,2.624
+irec-d2,cell_area_um2,15034.6
+irec-d2,core_area_um2,50021.5
+irec-d2,cu32_lane_cycles,1020
+irec-d2,die_area_um2,50021.5
+irec-d2,dt16_overhead_cycles,27
+irec-d2,excepted_endpoints,444
+irec-d2,exceptions,10
+irec-d2,hold_slack_ns,0.005005
+irec-d2,max_delays_ns,0.888889
+irec-d2,period_ns,0.888889
+irec-d2,power_mw,66.2768
+irec-d2,setup_slack_ns,0.034128
+irec-d2,synth_cells,72739
+irec-d2,timed_endpoints,91882
+irec-d2,wire_length_um,788115
