@@ -23,39 +23,119 @@ include tools/simulate.mk
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-# Each step runs in its own make call with its log in build, so that one
-# failure does not stop the others. Steps after the placement need its
-# database and are not run when it fails.
-CI_STEPS        = signoff-function bench-probes check-bench-cases unit-write-queue unit-revision place \
-                  check-placed equivalence-placed early check-floorplan check-outline check-slvt \
-                  fourstate scanshift check-cases
-CI_AFTER_LAYOUT = check-placed equivalence-placed early check-floorplan check-outline check-slvt \
-                  fourstate scanshift check-cases
+# Each step runs in its own make call, side by side with the others, with
+# its own log and result line, so that one failure does not stop the
+# others. Steps after the placement wait for it and are reported as failed,
+# not run, when it fails.
+CI_LOGS          = $(BUILD)/ci
+CI_STEPS         = signoff-function bench-probes check-bench-cases unit-write-queue unit-revision place \
+                   check-placed equivalence-placed early check-floorplan check-outline check-slvt \
+                   fourstate scanshift check-cases
+CI_AFTER_LAYOUT  = check-placed equivalence-placed early check-floorplan check-outline check-slvt \
+                   fourstate scanshift check-cases
+CI_NETLIST_STEPS = equivalence-placed fourstate scanshift
+
+# Threads of the side-by-side steps
+#
+# The shares keep the 15 cores busy with little oversubscription. While the
+# placement runs, the function sign-off takes 7 cores, the placement its 8
+# in global and detailed placement (under a minute), and the testbench and
+# unit test builds 2 each. After it, early sign-off takes one core for each
+# of its six modes and corners for about a minute and then one, and the
+# equivalence proof 4 for about a minute, beside the function sign-off and
+# the testbench build. The testbench build compiles one large file for most
+# of its time, so more jobs do not shorten it.
+CI_FUNCTION_JOBS       = 7
+CI_BENCH_JOBS          = 2
+CI_EQUIVALENCE_THREADS = 4
+
+ci_options_signoff-function   = CI_JOBS=$(CI_FUNCTION_JOBS)
+ci_options_bench-probes       = BENCH_JOBS=$(CI_BENCH_JOBS)
+ci_options_check-bench-cases  = BENCH_JOBS=$(CI_BENCH_JOBS)
+ci_options_equivalence-placed = THREADS=$(CI_EQUIVALENCE_THREADS)
+
+# Steps after the placement take its database as built. Every make call
+# rehashes the stage inputs, and calls that did so side by side would race
+# on the hash files and could start the layout again.
+CI_PLACED = -o $(BUILD)/place_detail.done -o $(BUILD)/scan_swap.done
+
+CI_STEP_TARGETS = $(addprefix ci-step-,$(CI_STEPS))
+
+.PHONY: ci ci-netlist $(CI_STEP_TARGETS)
 
 ci:
-	@mkdir -p $(BUILD)/ci
-	@rm -f $(BUILD)/ci/steps.txt
-	@passed=0; failed=0; layout=ok; total_start=$$(date +%s); \
+	@rm -rf $(CI_LOGS)
+	@mkdir -p $(CI_LOGS)
+	@start=$$(date +%s); \
+	load_start=$$(cut -d ' ' -f 1-3 /proc/loadavg); \
+	$(MAKE) --no-print-directory -j $(words $(CI_STEP_TARGETS) ci-netlist) CI_START=$$start $(CI_STEP_TARGETS); \
 	for step in $(CI_STEPS); do \
-	    start=$$(date +%s); \
-	    echo "ci: $$step"; \
-	    if [ $$layout != ok ] && echo " $(CI_AFTER_LAYOUT) " | grep -q " $$step "; then \
-	        result="FAIL"; note="not run, placement failed"; \
-	    elif $(MAKE) --no-print-directory -k $$step > $(BUILD)/ci/$$step.log 2>&1; then \
-	        result="PASS"; note="$(BUILD)/ci/$$step.log"; \
+	    if [ -f $(CI_LOGS)/$$step.result ]; then \
+	        cat $(CI_LOGS)/$$step.result; \
 	    else \
-	        result="FAIL"; note="$(BUILD)/ci/$$step.log"; \
-	        tail -n 40 $(BUILD)/ci/$$step.log; \
-	        [ $$step = place ] && layout=failed; \
+	        printf '%-6s %-18s %6s s  %6s s  %s\n' FAIL $$step - - "no result line"; \
 	    fi; \
-	    if [ $$result = PASS ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
-	    printf '%-5s %-18s %6d s  %s\n' $$result $$step $$(( $$(date +%s) - start )) "$$note" | tee -a $(BUILD)/ci/steps.txt; \
+	done > $(CI_LOGS)/steps.txt; \
+	for step in $(CI_STEPS); do \
+	    if ! grep -q '^PASS' $(CI_LOGS)/$$step.result 2>/dev/null && [ -f $(CI_LOGS)/$$step.log ]; then \
+	        echo; echo "ci: end of $(CI_LOGS)/$$step.log"; tail -n 40 $(CI_LOGS)/$$step.log; \
+	    fi; \
 	done; \
+	passed=$$(grep -c '^PASS' $(CI_LOGS)/steps.txt); \
+	failed=$$(grep -c -v '^PASS' $(CI_LOGS)/steps.txt); \
 	echo; \
-	cat $(BUILD)/ci/steps.txt; \
-	echo "ci: $$(( $$(date +%s) - total_start )) s in all"; \
+	printf '%-6s %-18s %8s  %8s  %s\n' Result Step Time Start Log; \
+	cat $(CI_LOGS)/steps.txt; \
+	[ -f $(CI_LOGS)/netlist.result ] && cat $(CI_LOGS)/netlist.result; \
+	echo "ci: $$(( $$(date +%s) - start )) s in all" | tee -a $(CI_LOGS)/steps.txt; \
+	echo "ci: load average $$load_start at the start, $$(cut -d ' ' -f 1-3 /proc/loadavg) at the end" \
+	    | tee -a $(CI_LOGS)/steps.txt; \
 	echo "$$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	[ $$failed -eq 0 ] && [ $$passed -eq $(words $(CI_STEPS)) ]
+
+# One step: its make call, then its result line with its time and its start
+# after the start of CI. The recipe itself never fails, so that make goes on
+# with the other steps.
+$(CI_STEP_TARGETS): ci-step-%:
+	@start=$$(date +%s); \
+	log=$(CI_LOGS)/$*.log; \
+	echo "ci: $* started"; \
+	if $(if $(filter $*,$(CI_AFTER_LAYOUT)),! grep -q '^PASS' $(CI_LOGS)/place.result 2>/dev/null,false); then \
+	    result=FAIL; note="not run, placement failed"; \
+	elif $(if $(filter $*,$(CI_NETLIST_STEPS)),[ ! -f $(CI_LOGS)/netlist.passed ],false); then \
+	    result=FAIL; note="not run, placed netlist failed, $(CI_LOGS)/netlist.log"; \
+	elif $(MAKE) --no-print-directory -j1 -k $(if $(filter $*,$(CI_AFTER_LAYOUT)),$(CI_PLACED)) \
+	        $(ci_options_$*) $* > $$log 2>&1; then \
+	    result=PASS; note=$$log; \
+	else \
+	    result=FAIL; note=$$log; \
+	fi; \
+	printf '%-6s %-18s %6d s  %6d s  %s\n' $$result $* $$(( $$(date +%s) - start )) \
+	    $$(( start - $(CI_START) )) "$$note" | tee $(CI_LOGS)/$*.result
+
+# Order of the steps
+#
+# The testbench with probes is built once, in build/tb, and its bad-input
+# case reuses that build. The placed netlist and the cell models are built
+# once, before the steps that read them start side by side. When the netlist
+# fails, the steps that simulate or prove it are reported as failed, not
+# run, and the bad-input cases still run.
+$(addprefix ci-step-,$(CI_AFTER_LAYOUT)): ci-step-place
+$(addprefix ci-step-,$(CI_NETLIST_STEPS) check-cases): ci-netlist
+ci-step-check-bench-cases: ci-step-bench-probes
+
+ci-netlist: ci-step-place
+	@if grep -q '^PASS' $(CI_LOGS)/place.result 2>/dev/null; then \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory -j1 -k $(CI_PLACED) $(PLACED_NETLIST) $(CELL_MODELS) \
+	            > $(CI_LOGS)/netlist.log 2>&1; then \
+	        touch $(CI_LOGS)/netlist.passed; result=built; \
+	    else \
+	        result=failed; \
+	    fi; \
+	    echo "ci: placed netlist and cell models $$result in $$(( $$(date +%s) - start )) s," \
+	        "$(CI_LOGS)/netlist.log" | tee $(CI_LOGS)/netlist.result; \
+	fi
 
 # -----------------------------------------------------------------------------
 # Function: design description, testbench, coverage and mutants
