@@ -334,7 +334,9 @@ same columns as section 1.
        inputs and the sequencer are sized from D2.
      - ``runs/fixability.rst``: the five faults synthesized against
        release 1.2, with D2's 12 flip-flops and the gates that its fix
-       needs; the mix of Block Specification section 16.2
+       needs; the mix of Block Specification section 16.2. D2 passes its
+       sign-off at speed; D3's rewire restores the function but misses
+       setup at SS (``runs/drill_d3.rst``)
    * - ER-3
      - The floorplan and scan check takes every cell with a scan input as a
        scan flip-flop and fails unless all are on chains. Spare scan

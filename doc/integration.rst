@@ -601,8 +601,15 @@ flip-flops are clocked like every other register.
 A metal-only fix is built by the ECO stage from a patch of the RTL, on
 spare cells and rewired metal alone, and signed off with its own
 configuration, which keeps the base layers, pins and outline of the release
-it starts from. Drills D1 to D3 rehearse the path (``README.md``, section
-Release 1.2).
+it starts from. Drills D1 to D3 rehearse the path (Release Notes, section
+1.2, and ``runs/drill_d1.rst`` and ``runs/drill_d3.rst``).
+
+The islands fix at speed a change of the ``METAL`` bits and added state and
+logic near the west inputs, as drills D1 and D2 show, and by estimate
+rewires that drop a term. A fix that must drive the reference file's load
+tree through new logic, or that needs arithmetic in spare gates at the
+sequencer, misses 1.125 GHz in metal alone and needs a new base (Block
+Specification, section 16.6).
 
 9.3 Power
 ---------

@@ -1542,3 +1542,50 @@ closed with spare cells alone, such as a spare delay cell for hold. Each ECO
 has its own sign-off configuration with the release's limits and a
 ``[frozen]`` table that keeps the base layers, the pins and the outline of
 its start database.
+
+The equivalence check of an ECO reads the base's synthesized netlist with
+the same change made to it (``scripts/eco_synth.py``), and not a new
+synthesis of the changed RTL. A new synthesis restructures logic that the
+layout keeps, such as the lane multipliers, and left 94 registers undecided
+on drill D3, where the changed base netlist let the check prove 22,039 of
+22,039 (f1ec455).
+
+16.6 Fixes at speed
+-------------------
+
+The islands fix some classes of fault at 1.125 GHz and not others. The
+table gives each class with the drill or estimate behind it. The drills are
+recorded in ``runs/drill_d1.rst`` (D1 and D2) and ``runs/drill_d3.rst``
+(D3), and the estimates in ``runs/fixability.rst`` (run at 67f78c8).
+
+=====================================  ============================  ====================================
+Class of fix                           Case                          At 1.125 GHz
+=====================================  ============================  ====================================
+``REVISION.METAL`` bits                drill D1, one load move       yes, ``SIGNOFF PASS irec-d1`` at
+                                                                     df69ca9, setup +30.7 ps, hold
+                                                                     +5.8 ps as the release's
+Added state and logic near the west    drill D2,                     yes, ``SIGNOFF PASS irec-d2``
+inputs                                 ``picture_realign_removed``:  (build of 67f78c8, run at ca0b9fe),
+                                       12 flip-flops, 86 gates and   setup +34.1 ps, hold +5.0 ps
+                                       4 delay cells in the fast
+                                       islands
+Rewire that drops a term               ``turnaround_extra_cycle``:   estimated yes, since no path
+                                       one pin to logic 0            becomes longer than in the base
+Small logic with slack to spare        ``columns_not_exchanged``:    estimated yes, with +304.0 ps at
+                                       an AO22 and an inverter 11    the register in release 1.2's
+                                       um from the register          layout for a detour of about 120 ps
+Logic that drives the reference        drill D3,                     no, -241.6 ps at SS with the best
+file's load tree combinationally       ``staging_copy_late``         of three attempts
+Arithmetic in spare gates at the       D3's retimed attempt, a       no, -674.1 ps at SS; the fix of
+sequencer                              compare with a six-input      ``next_fetch_early`` also exceeds
+                                       count; ``next_fetch_early``,  the islands
+                                       about 1,849 mix cells
+=====================================  ============================  ====================================
+
+The load tree of the reference file takes 510 ps from its root to the
+clock-gate enables and 596 ps to the data inputs in the base, which leaves
+about 100 ps after the launching registers for any cone that drives it. The
+islands beside the sequencer hold the dense mix of RVT gates, and only the
+west input zone has the fast mix (section 16.2). A fix of the last two
+classes therefore needs fast islands beside the sequencer, which is a change
+of the base in every layer, not a metal-only change.

@@ -21,16 +21,23 @@ placement scripts with regions of their own on the scan netlist of
 flow with a change that run C then kept or dropped: the stitch ordered by
 the whole tree (1), by its trunk (2), and a setup margin at global route
 (3). Trial 2's sign-off figures are of ``--only slack``, and trial 1's are
-the flow's own. The row of `fixability`_ is the good netlist of its run
+the flow's own. The row of `fixability`_ is the good netlist of its run at 67f78c8
 against release 1.2, which the planted faults are compared with. The rows
 of `eco_d2_mix`_ are the release built with the faster spare mix (R) and
 drill D2's metal-only ECO on a faulted base built with that mix (D2), whose
 overflow, DRC and area are the base's. The commits that the rows of
-`fixability`_ (B) and `eco_d2_mix`_ name belong to an earlier checkout
+`eco_d2_mix`_ name belong to an earlier checkout
 whose history did not land in this repository; its work was recovered as
 uncommitted files and committed here, the RTL as 6bcd951, and those builds
 cannot be remade from the names they give. The rows of `signoff_rel_1_2`_ are release 1.2's
-own, and its RTL commit is 6bcd951.
+own, and its RTL commit is 6bcd951. The rows of `drill_d1`_ and `drill_d3`_
+are metal-only ECO drills on release 1.2's RTL with the drill's fault and
+patch, and name the commit whose tree built the ECO. D2 base is drill D2's
+faulted layout before its ECO. The ``sign-off slack`` rows are of ``--only
+slack``, and their overflow is the base's. The rows of `ci_time`_ are CI in
+a clean clone before (A) and after (B) its steps ran side by side, 880 s and
+461 s, both 15 of 15. CI's flow ends at global placement, and the record
+gives no timing figure.
 
 ======================  ==========  ===========  ==========  =========  ======  ========  ===  ===========
 Run                     RTL         Stage        WNS (ps)    TNS (ns)   Hold    Overflow  DRC  Area (um2)
@@ -68,11 +75,23 @@ Run                     RTL         Stage        WNS (ps)    TNS (ns)   Hold    
 `closure_1_1`_ (C)      4b578e4     sign-off     +28.8       0.0        +5.9    0         0    24,717
 `signoff_rel_1_1`_      4b578e4     sign-off     +28.8       0.0        +5.9    0         0    24,717
 `signoff_rel_1_1`_      4b578e4     release      +28.8       0.0        +5.9    0         0    24,717
-`fixability`_ (B)       4e96f6c     synthesis    -199 (est)  --         --      --        --   21,714
+`fixability`_           67f78c8     synthesis    -199 (est)  --         --      --        --   21,714
 `eco_d2_mix`_ (R)       3664a7b     GDS          +25.7       0.0        +3.6    0         0    24,999
 `eco_d2_mix`_ (D2)      3664a7b     sign-off     +34.1       0.0        +5.0    0         0    25,051
                                     slack
 `signoff_rel_1_2`_      6bcd951     sign-off     +30.7       0.0        +5.8    0         0    24,814
+`drill_d1`_ (D1)        67f78c8     sign-off     +30.7       0.0        +5.8    0         0    24,814
+`drill_d1`_ (D2 base)   67f78c8     sign-off     +34.1       0.0        +7.8    0         --   --
+                                    slack
+`drill_d1`_ (D2)        67f78c8     sign-off     +34.1       0.0        +5.0    0         0    24,866
+`drill_d3`_ (1)         67f78c8     sign-off     -241.6      -234.8     +9.2    0         --   --
+                                    slack
+`drill_d3`_ (2)         ca0b9fe     sign-off     -674.1      -4.9       +9.2    0         --   --
+                                    slack
+`drill_d3`_ (3)         ca0b9fe     sign-off     -270.8      -303.4     +9.2    0         --   --
+                                    slack
+`ci_time`_ (A)          9fdfdb6     CI           --          --         --      --        --   --
+`ci_time`_ (B)          9fdfdb6     CI           --          --         --      --        --   --
 ======================  ==========  ===========  ==========  =========  ======  ========  ===  ===========
 
 .. _synth_first: synth_first.rst
@@ -97,3 +116,6 @@ Run                     RTL         Stage        WNS (ps)    TNS (ns)   Hold    
 .. _fixability: fixability.rst
 .. _eco_d2_mix: eco_d2_mix.rst
 .. _signoff_rel_1_2: signoff_release_1_2.rst
+.. _drill_d1: drill_d1.rst
+.. _drill_d3: drill_d3.rst
+.. _ci_time: ci_time.rst

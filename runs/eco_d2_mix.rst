@@ -10,6 +10,15 @@ spare mix of release 1.2 the fix was complete and equivalent, but it missed
 setup at SS by 418 ps. The mix was changed and the drill was run again on
 layouts built with the new mix.
 
+The builds of this record are of commit 3664a7b, which belongs to an earlier
+checkout whose history did not land in this repository, so its figures
+cannot be remade from the names given here. Drill D2 on the new mix was
+remade by its whole sign-off (build of 67f78c8, run at ca0b9fe) in
+``runs/drill_d1.rst``, with the same setup of +34.1 ps and hold of +5.0 ps.
+The release figures of section 4 were remade by release 1.2's own runs in
+``runs/signoff_release_1_2.rst``, and drill D3, whose base has since been
+built on the new mix, is in ``runs/drill_d3.rst``.
+
 1 Cause
 =======
 

@@ -196,5 +196,6 @@ release run::
 
 The REVISION unit test on the netlist (``make revision-netlist``) is not
 part of ``make signoff``; its run is in section 5. The whole sign-offs of
-drills D1 and D2 on this release's mix were not run in this session; their
-``--only frozen,slack,goals`` runs are in ``runs/drill_d1.rst``.
+drills D1 and D2 on this release's mix were not run in this session. They
+were run later, on drill builds of 67f78c8, and passed
+(``runs/drill_d1.rst``).
