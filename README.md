@@ -46,7 +46,7 @@ The main targets, which write under `build/`, are listed in the table.
 | `make views`, `make handoff` | hand-off views (GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF, SDC of both modes), and the LEF and Liberty models copied into `views/` |
 | `make signoff` | rebuild from a clean build folder to GDS and views, then sign-off and the project's own checks. The design is signed off only when it gives `SIGNOFF PASS` with those checks passing, and until then each miss stands in `tb/pending` |
 | `make fixability` | each planted fault synthesized and compared with the release RTL by register and net function |
-| `make drill-d1`, `make drill-d2`, `make drill-d3` | a metal-only ECO drill, its base built in `build/drill_dN/base` and the ECO in `build/drill_dN/eco`, then `signoff run signoff/drill_dN.toml` (with `--record` the first time, since the record check needs the drill's rows in `runs/signoff.csv`) |
+| `make drill-d1`, `make drill-d2`, `make drill-d3` | a metal-only ECO drill (for D3, `D3_PATCH` names the attempt, `eco/d3.patch` by default), its base built in `build/drill_dN/base` and the ECO in `build/drill_dN/eco`, then `signoff run signoff/drill_dN.toml` (with `--record` the first time, since the record check needs the drill's rows in `runs/signoff.csv`) |
 
 Further targets check the outline and views (`make check-outline`, `make
 check-views`), run early sign-off (`make early`), draw pictures and reports
@@ -78,22 +78,30 @@ from `$FLOW_HOME`, whose default is set in `tools/tools.mk`.
 
 ## Status
 
-At commit 9fdfdb6, release 1.2 (commit 2549778) is signed off. `make signoff`
-in a clean clone gave `SIGNOFF PASS irec: 29 passed` with the project's own
-checks passing, and the release run on the same build gave `SIGNOFF PASS irec:
-31 passed` with lock 3 of 3 and record 22 of 22. CI passed 15 of 15 steps in a
-clean clone of fbce84b. The views in `views/` are release 1.2's, and its LEF is
-release 1.1's byte for byte.
+Release 1.2 (commit 2549778) is signed off. `make signoff` in a clean clone
+gave `SIGNOFF PASS irec: 29 passed` with the project's own checks passing,
+and the release run on the same build gave `SIGNOFF PASS irec: 31 passed`
+with lock 3 of 3 and record 22 of 22 (`runs/signoff_release_1_2.rst`). The
+views in `views/` are release 1.2's, and its LEF is release 1.1's byte for
+byte. The figures below come from runs on drill builds of commit 67f78c8,
+whose flow and RTL are those of the release.
 
-Open at the same commit are the metal-only drills, so release 1.2 is not
-complete. The table lists the open items of [tb/pending](tb/pending).
+| Item | State | Run |
+|---|---|---|
+| Drill D1, `METAL` bit 0 by a metal-only change | closed: `SIGNOFF PASS irec-d1: 30 passed`, record 22 of 22, frozen 3 of 3, 0 cells added, removed, resized or moved | `signoff run signoff/drill_d1.toml` at df69ca9 (`runs/drill_d1.rst`) |
+| Drill D2, the realignment fault mended with 12 spare flops and 86 gates | closed: `SIGNOFF PASS irec-d2: 29 passed`, setup +34.1 ps, hold +5.0 ps, 0 cells changed | `signoff run signoff/drill_d2.toml --record` at ca0b9fe (`runs/drill_d1.rst`) |
+| Drill D3, the late staging copy | open (`irec-d3:slack`): setup -241.6 ps at SS with the best of three attempts; equivalence fixed (`irec-d3:equiv` closed) | `--only slack` runs at 67f78c8 and ca0b9fe (`runs/drill_d3.rst`) |
+| Fixability of the planted faults, with fixes at 1.125 GHz | closed: rerun at 67f78c8 | `make fixability` (`runs/fixability.rst`) |
+| CI time | closed: 461 s in a clean clone, against the aim of 1,200 s (880 s before) | `runs/ci_time.rst` |
 
-| Key | Open item |
-|---|---|
-| `irec-d3:slack` | drill D3 missed setup at SS by 216 ps on its earlier try, not rebuilt on the release's mix, because its rewire puts the job-start logic ahead of the reference file's load-enable tree, and no metal-only fix was found that meets 1.125 GHz (`runs/eco_d2_mix.rst`) |
-| `irec-d3:equiv` | 94 lane-product registers of drill D3 are left undecided, because its synthesized netlist is the patched RTL's own while the layout keeps the faulted base's multipliers; the planned fix is a synthesized netlist made from the base's netlist with the rewire |
-| `irec-d1:goals` | the whole sign-off of drill D1 on release 1.2's spare mix was not run, only frozen, slack and goals (`runs/drill_d1.rst`) |
-| `irec-d2:goals` | the whole sign-off of drill D2 on release 1.2's spare mix was not run, and frozen and slack passed with setup +34.1 ps and hold +5.0 ps (`runs/drill_d1.rst`) |
+Drill D3's fix restores the function but cannot meet 1.125 GHz in metal
+alone. The base's load tree of the reference file leaves about 100 ps after
+the launching registers for any cone that drives it, and the fix that keeps
+the late register as the tree's root needs a compare in 15 spare gates over
+islands 19 to 42 um apart. A fix at speed needs fast spare islands beside
+the sequencer, a change of the base for a release 1.3, which was not
+started. The Block Specification, section 16.6, gives which classes of
+fault the islands fix at speed.
 
 These weaknesses of release 1.2 are known:
 
@@ -105,12 +113,13 @@ These weaknesses of release 1.2 are known:
   rest from scan, the clock trees and timing repair. The area study
   (`runs/area_study.rst`) gives the cells by unit, and every function that the
   units hold is one that a mode or a job shape uses.
-- CI took 1,836 s in a clean clone against its aim of 20 minutes (1,200 s).
 - DRC is sampled on 110 of 546 windows and LVS traces connectivity only. The
   SRAM has a typical view only, so figures that involve it are estimates.
-- Two mutants survive in release 1.2's draw (29 of 30 killed over all modules,
-  19 of 20 in control logic). The two of release 1.1's draw change no output
-  (Block Specification, section 15.2).
+- Two mutants survive in each draw (29 of 30 killed over all modules, 19 of
+  20 in control logic). The draw of sign-off's function checks in CI changed
+  with their job count (7 since a36a3c7, 15 before), and a different mutant
+  survived (`runs/ci_time.rst`, section 6). The two of release 1.1's draw
+  change no output (Block Specification, section 15.2).
 - The planted early-fetch fault is caught by sign-off's own bench through wrong
   samples. The fetch probe of the same order runs only in the bench script, and
   was seen to fail on the fault in a copy of the project, not in a sign-off
