@@ -38,7 +38,7 @@ Run                  Tree        Time            Netlist of synthesis      Verdi
                                                                            (``--record``)
 ``drill_d2``         ca0b9fe     18:39 to 19:19  ``synth/irec.v``          SIGNOFF PASS irec-d2, 29 passed (``--record``)
 ``drill_d1_second``  df69ca9     19:41 to 20:15  ``synth_eco/irec.v``      SIGNOFF PASS irec-d1, 30 passed
-``drill_d2_second``  bd06285     from 20:20      ``synth_eco/irec.v``      running at the time of writing
+``drill_d2_second``  bd06285     20:20 to 20:58  ``synth_eco/irec.v``      SIGNOFF PASS irec-d2, 30 passed
 ===================  ==========  ==============  ========================  ================================================
 
 ``synth/irec.v`` is a new synthesis of the patched RTL. The first D1 run
@@ -47,7 +47,9 @@ still held from the earlier session (section 5). Its other 28 checks passed.
 The second run compared its figures with those that the first had
 recorded. All 20 were equal except the count of synthesized cells (72,558
 against 72,739), since ``synth_eco/irec.v`` is the base's synthesis and not a
-new one. The check lines read::
+new one. D2's second run compared its figures with D2's first in the same
+way, with 72,938 synthesized cells against 72,739, and ``record`` passed 22
+of 22 in both. The check lines of D1's runs read::
 
   FAIL  goals        9 of 10 items passed, 0 s
           fail pending/*: nothing fails under the pending row irec-d1:goals: remove the row
@@ -179,10 +181,9 @@ this table, which the mapping writes.
   ``tb/pending``. Commit 348af61 removed the goals rows of D1 and D2, and
   ``drill_d1_second`` passed.
 * The first runs of both drills read ``synth/irec.v`` in ``equiv``, which
-  passed for both. Only D1 has been run with ``synth_eco/irec.v``, the
-  netlist the configurations read since f1ec455. D2's second whole run
-  (``drill_d2_second``), started at 20:20, was running at the time of
-  writing.
+  passed for both. Both drills' second runs read ``synth_eco/irec.v``, the
+  netlist the configurations read since f1ec455, and passed ``equiv`` and
+  ``record`` (22 of 22 in each).
 * ``rtl`` is not a full proof in any of the runs. In D1, 462 of 67,007
   compare points (lane products such as
   ``g_lane[0].u_lane.p4_edge_product[10]``) rest on 20,000 random cycles,
