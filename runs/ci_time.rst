@@ -11,7 +11,8 @@ steps were set to run side by side. The run before, at commit 9fdfdb6, ran
 the 15 steps one after another and took 880 s. The run after, at 9fdfdb6
 with ``checks.mk`` as committed in a36a3c7, took 461 s. Both ended with ``15 passed,
 0 failed`` and both are within the aim of 20 minutes. ``.ci/run`` itself is
-unchanged.
+unchanged. A later run of the same kind at commit e128d33, beside drill
+D3's whole sign-off, passed 15 of 15 in 413 s.
 
 The command was this, with the kit and flow variables passed through:
 
