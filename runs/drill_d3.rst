@@ -242,13 +242,20 @@ cycles.
 8 Not run
 =========
 
-D3's whole sign-off has not been run. The table keeps a row for it.
+D3's whole sign-off ran on attempt 1 (``build/drill_d3/eco``, rebuilt at
+f1ec455) with ``--record``, which wrote its figures to ``runs/signoff.csv``.
+Every check passed but ``slack``, which stays open on ``irec-d3:slack``, so
+the drill is not signed off. ``equiv`` passed 6 of 6 with the base's
+synthesized netlist under the same change, ``frozen`` 3 of 3 and ``goals``
+9 of 9, with no cell added, removed, resized or moved. The table gives the
+run.
 
-==================  ==========  ==============  ================================
+==================  ==========  ==============  =============================================
 Run                 Tree        Time            Verdict
-==================  ==========  ==============  ================================
-``drill_d3_whole``  --          --              not run at the time of writing
-==================  ==========  ==============  ================================
+==================  ==========  ==============  =============================================
+``drill_d3_whole``  e128d33     21:01 to 21:38  SIGNOFF OPEN irec-d3, 28 passed; open: slack
+                                                (``--record``)
+==================  ==========  ==============  =============================================
 
 Attempts 2 and 3 were timed only, so ``frozen``, ``equiv``, ``routing`` and
 the other checks were not run on them, and neither were REVISION and scan

@@ -59,3 +59,23 @@ irec-d2,setup_slack_ns,0.034128
 irec-d2,synth_cells,72739
 irec-d2,timed_endpoints,91882
 irec-d2,wire_length_um,788115
+irec-d3,bench_cu32_cycles,255
+irec-d3,bench_dt16_cycles,91
+irec-d3,bench_lanes,4
+irec-d3,bench_turnaround_cycles,10
+irec-d3,bench_workload_samples_per_cycle,2.624
+irec-d3,cell_area_um2,15262.4
+irec-d3,core_area_um2,50021.5
+irec-d3,cu32_lane_cycles,1020
+irec-d3,die_area_um2,50021.5
+irec-d3,dt16_overhead_cycles,27
+irec-d3,excepted_endpoints,444
+irec-d3,exceptions,10
+irec-d3,hold_slack_ns,0.009243
+irec-d3,max_delays_ns,0.888889
+irec-d3,period_ns,0.888889
+irec-d3,power_mw,66.9497
+irec-d3,setup_slack_ns,-0.241592
+irec-d3,synth_cells,74518
+irec-d3,timed_endpoints,91910
+irec-d3,wire_length_um,795518

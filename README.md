@@ -90,7 +90,7 @@ whose flow and RTL are those of the release.
 |---|---|---|
 | Drill D1, `METAL` bit 0 by a metal-only change | closed: `SIGNOFF PASS irec-d1: 30 passed`, record 22 of 22, frozen 3 of 3, 0 cells added, removed, resized or moved | `signoff run signoff/drill_d1.toml` at df69ca9 (`runs/drill_d1.rst`) |
 | Drill D2, the realignment fault mended with 12 spare flops and 86 gates | closed: `SIGNOFF PASS irec-d2: 30 passed`, record 22 of 22, setup +34.1 ps, hold +5.0 ps, 0 cells changed | `signoff run signoff/drill_d2.toml` at bd06285, after the `--record` run at ca0b9fe (29 passed) (`runs/drill_d1.rst`) |
-| Drill D3, the late staging copy | open (`irec-d3:slack`): setup -241.6 ps at SS with the best of three attempts; equivalence fixed (`irec-d3:equiv` closed) | `--only slack` runs at 67f78c8 and ca0b9fe (`runs/drill_d3.rst`) |
+| Drill D3, the late staging copy | open (`irec-d3:slack`): setup -241.6 ps at SS with the best of three attempts; `SIGNOFF OPEN irec-d3: 28 passed; open: slack` on the rewire, equivalence included (`irec-d3:equiv` closed) | `--only slack` runs at 67f78c8 and ca0b9fe, whole run with `--record` at e128d33 (`runs/drill_d3.rst`) |
 | Fixability of the planted faults, with fixes at 1.125 GHz | closed: rerun at 67f78c8 | `make fixability` (`runs/fixability.rst`) |
 | CI time | closed: 461 s in a clean clone, against the aim of 1,200 s (880 s before) | `runs/ci_time.rst` |
 
