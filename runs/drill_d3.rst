@@ -24,7 +24,10 @@ ca0b9fe, whose mapper fix (a859cc0) they need, and now stand in
 ``build/drill_d3/eco_retimed`` and ``build/drill_d3/eco_duplicate``.
 Attempt 1 was built again at f1ec455 into ``build/drill_d3/eco`` with the
 same mapping and edits, to add ``synth_eco/irec.v`` for the equivalence
-check (section 7).
+check (section 7). ``make drill-d3 DRILLS=build/repro/`` at 741caa7's tree
+rebuilt the base and attempt 1 from an empty folder in 6 minutes, and their
+final DEFs and the mapper's edits equal those above byte for byte;
+``synth_eco/irec.v`` differs only in the paths of its first line.
 
 Attempt 1, the rewire (``eco/d3.patch``), makes ``reference_load``
 combinational again. The mapper drives the root of the load tree from the
