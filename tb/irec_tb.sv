@@ -22,7 +22,8 @@ module irec_tb;
   // Task code drives inputs this long after the clock edge, because a
   // non-blocking assignment outside an always block races with the design
   // in some simulators
-  localparam realtime DRIVE_DELAY = 0.05;
+  localparam realtime DRIVE_DELAY   = 0.05;
+  localparam realtime REG_PERIOD_NS = 5.0;
 
   localparam logic [7:0] ADDR_ID         = 8'h00;
   localparam logic [7:0] ADDR_CONFIG     = 8'h04;
@@ -118,7 +119,7 @@ module irec_tb;
   // apart at the start; they drift against each other afterwards.
   initial begin
     #1.3;
-    forever #2.5 reg_clk = ~reg_clk;
+    forever #(REG_PERIOD_NS / 2.0) reg_clk = ~reg_clk;
   end
 
   function automatic logic [31:0] next_random(inout logic [31:0] state);
@@ -1745,6 +1746,14 @@ module irec_tb;
     if (reset_start > ack_time && served_after)
       fail($sformatf("%s of SCRATCH was served again after a %0d-cycle core reset that began after its acknowledge",
                      write ? "write" : "read", edges));
+
+    // Only an acknowledge that the port's synchronizer had already taken
+    // when the reset began can still complete the access as it was before
+    // the reset. It reaches reg_ack by the second reg_clk edge after edge
+    // E0, so it is seen within three reg_clk periods of it.
+    if (!served_after && ack_time - reset_start > 3.0 * REG_PERIOD_NS + period_ns)
+      fail($sformatf("%s of SCRATCH acknowledged %0.1f ns after a %0d-cycle core reset began took effect before the reset",
+                     write ? "write" : "read", ack_time - reset_start, edges));
     if (c0_plus4_time < req_time - 2.0 * period_ns && !served_after)
       fail($sformatf("%s of SCRATCH requested after a %0d-cycle core reset was served before it",
                      write ? "write" : "read", edges));
