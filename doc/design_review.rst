@@ -113,9 +113,15 @@ the test or run that covers it.
        A write in that window is applied twice.
      - medium
      - The core side of the handshake is reset by ``reg_rst_n`` through a
-       synchronizer, and starts no access while the bank is in reset.
-     - bench run ``reset_edges`` (core resets of 1 to 12 cycles stepped
-       across a write and a read), unit test ``registers``
+       synchronizer. A core reset withdraws the acknowledge at edge E0 and
+       holds every access until the front end has dropped its waiting
+       request, so an access whose acknowledge had not reached the front
+       end's synchronizer is served once, after the reset (Block
+       Specification, section 3.3).
+     - bench run ``reset_edges`` of ``tb/irec_tb.sv`` (core resets of 1 to
+       12 cycles stepped across a write and a read), unit test
+       ``registers`` (cases ``reset_across_access`` and
+       ``reset_after_acknowledge``)
    * - DR-10
      - The turnaround monitor counts stall cycles. With ``rec_ready`` low
        for 20 cycles at a boundary it reads over 20 for a 9-cycle loop.

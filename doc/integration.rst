@@ -83,39 +83,48 @@ needs no action at the top.
 so each clock must run while its reset is asserted. A low level of one cycle
 of its own clock is enough. The two resets are independent and can be
 asserted and released in any order. At power-up both are asserted. A register
-access made before the core has left reset waits and completes after it. The
-parser and the transform can leave reset before or after the block, because
-``desc_ready`` and ``res_ready`` stay low until the block can take a transfer
-(Interface Specification, section 8).
+access made while the core is in reset waits and is performed once, after it.
+The parser and the transform can leave reset before or after the block,
+because ``desc_ready`` and ``res_ready`` stay low until the block can take a
+transfer (Interface Specification, section 8).
 
 2.3 A reset of one domain alone
 -------------------------------
 
 Either reset can be applied while the rest of the SoC keeps running. The
-table gives what the ports show during and after the reset. Edge C0 is the
+table gives what the ports show during and after the reset. Edge E0 is the
+first rising edge of ``clk`` that samples ``rst_n`` low, and edge RA the first
+rising edge of ``reg_clk`` that samples ``reg_rst_n`` low. Edge C0 is the
 first rising edge of ``clk`` that samples ``rst_n`` high, and edge R0 the
 first rising edge of ``reg_clk`` that samples ``reg_rst_n`` high.
 
 ==========================  ==============================================  ==================================================
 Port or neighbor            ``rst_n`` alone                                 ``reg_rst_n`` alone
 ==========================  ==============================================  ==================================================
-parser, ``desc_*``          ``desc_ready`` low during the reset and high    not affected
-                            from edge C0+4. Descriptors are then
+parser, ``desc_*``          ``desc_ready`` low from edge E0+1 and high      not affected
+                            from edge C0+4. A descriptor taken at edge E0
+                            is dropped, and descriptors are then
                             discarded up to the next picture start. The
                             parser keeps sending and needs no reset.
-transform, ``res_*``        ``res_ready`` low during the reset and high     not affected
-                            from edge C0+4. Beats are then discarded up
-                            to the next ``res_first``. The transform
-                            keeps sending and needs no reset.
-deblocking, ``rec_*``       ``rec_valid`` low during the reset and up to    not affected
-                            edge C0+4 at least. The picture in progress
-                            stops without its remaining beats, and the
-                            next picture's first beat carries the
-                            ``first`` tag bit.
-register master, ``reg_*``  an access in progress waits and completes       ``reg_ack`` low and requests ignored. A request
-                            exactly once, after edge C0+4. The registers    sampled high at edge R0+2 or later is served. An
-                            return to their reset values.                   access in progress at the reset may or may not
-                                                                            have been performed and must be repeated.
+transform, ``res_*``        ``res_ready`` low from edge E0+1 and high from  not affected
+                            edge C0+4. A beat taken at edge E0 is
+                            dropped, and beats are then discarded up to
+                            the next ``res_first``. The transform keeps
+                            sending and needs no reset.
+deblocking, ``rec_*``       ``rec_valid`` low from edge E0+1 up to edge     not affected
+                            C0+4 at least. The picture in progress stops
+                            without its remaining beats, and the next
+                            picture's first beat carries the ``first``
+                            tag bit.
+register master, ``reg_*``  the registers return to their reset values.     requests ignored, and ``reg_ack`` low from edge
+                            An access whose ``reg_ack`` rises by the        RA+2. A request sampled high at edge R0+2 or later
+                            second rising edge of ``reg_clk`` after edge    is served, also one held from an access
+                            E0 can complete as it was before the reset,     acknowledged before the reset. An access in
+                            and its effect is lost with them. Every other   progress at the reset may or may not have been
+                            access in progress waits and is acknowledged    performed and must be repeated. A master that is
+                            after edge C0+4, and takes effect after the     not reset with the port drops ``reg_req`` during
+                            reset, exactly once. A request still high       the reset, or holds its address, direction and
+                            after its acknowledge is not served again.      data until it does.
 decoder control software    the abandoned picture is lost and must be       not affected
                             concealed or decoded again
 ==========================  ==============================================  ==================================================

@@ -205,7 +205,8 @@ An access is a four-phase handshake on ``reg_clk``. The master sets
 holds them until ``reg_ack`` rises. The block performs the access exactly once,
 raises ``reg_ack`` and, for a read, holds ``reg_rdata`` while ``reg_ack`` is
 high. The master then drops ``reg_req``, and the block drops ``reg_ack``. A new
-access starts only after ``reg_ack`` has fallen.
+access starts only after ``reg_ack`` has fallen. Section 8 gives what a reset
+of either domain does to an access in progress.
 
 The registers are in the ``clk`` domain. The request crosses into it through a
 two-flop synchronizer, and the acknowledge crosses back the same way.
@@ -274,15 +275,26 @@ to ``TURNAROUND.MAX`` when it is larger.
 8 Resets
 ========
 
-``rst_n`` resets the core alone. While it is low, ``desc_ready``,
-``res_ready`` and ``rec_valid`` are low, the picture in progress is abandoned,
-and the register bank returns to its reset values. A register access that is
-in progress waits, unacknowledged, and completes exactly once after the bank
-has left reset.
+``rst_n`` resets the core alone, and ``reg_rst_n`` the register port alone.
+Edge E0 is the first rising edge of ``clk`` that samples ``rst_n`` low, and
+edge RA the first rising edge of ``reg_clk`` that samples ``reg_rst_n`` low.
+Edge C0 is the first rising edge of ``clk`` that samples ``rst_n`` high, and
+edge R0 the first rising edge of ``reg_clk`` that samples ``reg_rst_n`` high.
 
-``reg_rst_n`` resets the register port alone. While it is low, ``reg_ack`` is
-low and requests are ignored. The register contents and the core are not
-affected.
+A core reset abandons the picture in progress and returns the register bank
+to its reset values. A descriptor or residual transfer at edge E0 is dropped
+with the abandoned picture, and ``desc_ready``, ``res_ready`` and
+``rec_valid`` are low from edge E0+1. An access whose ``reg_ack`` rises by the
+second rising edge of ``reg_clk`` after edge E0 can complete as it was before
+the reset, and its effect is lost with the reset of the registers. Every other
+access in progress waits and is acknowledged after edge C0+4, and takes effect
+after the reset, exactly once. A request whose acknowledge the master has
+already seen, and which is still high when the core reset comes, is not served
+again.
+
+While ``reg_rst_n`` is low, requests are ignored. ``reg_ack`` can still be high
+at edge RA+1 and is low from edge RA+2. The register contents and the core are
+not affected.
 
 After a core reset the two streams are realigned at a picture boundary. The
 block discards descriptors up to the next picture start and residual beats up
@@ -294,12 +306,12 @@ to the next ``res_first`` and compares again. Every such extra discard sets
 ``ERROR.PICTURE_MISMATCH``. A beat that carries an unexpected ``res_first`` is kept
 as the start of the picture that the residual stream realigns to. A reserved
 descriptor that is discarded during realignment still sets
-``ERROR.RESERVED_KIND``. A ``MARKER`` error starts the same realignment
-without a reset, and abandons the picture in progress.
+``ERROR.RESERVED_KIND``. A ``MARKER`` error abandons the picture in progress
+and starts the same realignment without a reset, from the descriptor after the
+abandoned CU in stream order, so a picture start that the block has already
+taken is kept.
 
-The first cycles in which a port can act after its reset are these. Edge C0 is
-the first rising edge of ``clk`` that samples ``rst_n`` high, and edge R0 the
-first rising edge of ``reg_clk`` that samples ``reg_rst_n`` high.
+The first cycles in which a port can act after its reset are these.
 
 =============================  ===============================================
 Port                           First accepted transfer
@@ -307,8 +319,13 @@ Port                           First accepted transfer
 ``desc_ready``, ``res_ready``  high at edge C0+4, so a transfer offered then
                                is taken
 ``rec_valid``                  low up to edge C0+4 at least
-register access                one made before or during a core reset is
-                               acknowledged after edge C0+4
+register access                an access whose ``reg_ack`` rises by the second
+                               rising edge of ``reg_clk`` after edge E0 can
+                               complete as it was before the reset, and every
+                               other access in progress waits and is
+                               acknowledged after edge C0+4, taking effect
+                               after the reset, once
 ``reg_req``                    a request sampled high at edge R0+2 or later
-                               is served
+                               is served, also one held from an access
+                               acknowledged before the reset
 =============================  ===============================================

@@ -196,27 +196,34 @@ synchronous to their clock, because no ASAP7 scan flip-flop has an
 asynchronous reset, and both clocks must run while a reset is asserted. Each
 reset is registered at the port and then distributed through a short pipeline
 of replicated reset registers, so every unit leaves reset on the same edge.
+The stream buffers, and the acknowledge and hold of the register bank, also
+take ``rst_n`` from the port on (``reset_window_n``), so they act on the
+first edge that samples it low.
 Only control state is reset. Datapath registers start from any value, and no
 control output may depend on one before it has been written.
 
 The table below gives what each reset does when it is asserted alone. The
-first cycle in which every port can act after a reset is given in the
-Interface Specification, section 8.
+edges E0, RA, C0 and R0 and the first cycle in which every port can act after
+a reset are given in the Interface Specification, section 8.
 
 =============  ==============================  ===============================
 Reset          Resets                          Seen by the other domain
 =============  ==============================  ===============================
-``rst_n``      every core unit, the register   a register access in progress
-               bank and the reset pipeline.    waits unacknowledged and
-               ``desc_ready``, ``res_ready``   completes exactly once after
-               and ``rec_valid`` stay low,     the bank has left reset. The
-               and the picture in progress is  front end is not affected.
-               abandoned.
+``rst_n``      every core unit, the register   an access whose ``reg_ack``
+               bank and the reset pipeline.    rises by the second rising edge
+               ``desc_ready``, ``res_ready``   of ``reg_clk`` after edge E0
+               and ``rec_valid`` are low from  can complete as it was before
+               edge E0+1, and the picture in   the reset. Every other access
+               progress is abandoned.          in progress waits and is
+                                               acknowledged after edge C0+4,
+                                               and takes effect after the
+                                               reset, exactly once. The front
+                                               end is not reset (section 3.3).
 ``reg_rst_n``  the front end, and the core     the register contents and the
                side of the handshake through   core are not affected, and the
-               a synchronizer. ``reg_ack``     streams continue.
-               stays low and requests are
-               ignored.
+               a synchronizer. ``reg_ack`` is  streams continue.
+               low from edge RA+2 and
+               requests are ignored.
 =============  ==============================  ===============================
 
 3.3 Register port crossing
@@ -229,10 +236,21 @@ without a synchronizer, because the handshake holds them stable while they are
 sampled.
 
 The core side of the handshake (its request synchronizer, the acknowledge
-register and the read data register) is reset by ``reg_rst_n``, brought into
-``clk`` through a synchronizer, and not by ``rst_n``. A core reset therefore
-cannot drop a raised acknowledge or serve one request twice. The core side
-starts no access while the register bank is in reset.
+register, the read data register and the hold flags) is reset by
+``reg_rst_n``, brought into ``clk`` through a synchronizer, and not by
+``rst_n``.
+
+A core reset clears ``bank_ack`` at edge E0, through the same ``rst_n`` that
+the edge samples, so the front end takes the acknowledge only if its
+synchronizer had sampled it before. From edge E0 the bank also holds. It
+performs no access and raises ``bank_held``, which crosses to ``reg_clk``
+through a two-flop synchronizer. A front end that sees the hold drops a
+request that waits for an acknowledge, raises no new one, and returns
+``held_seen`` through another two-flop synchronizer. The bank leaves the hold
+from edge C0+3, once it sees ``held_seen`` with the request low, and serves
+again after ``held_seen`` has fallen. The front end then raises the dropped
+request again. A request that the master still holds after its acknowledge
+keeps the bank in its hold until it is dropped, so it is not served again.
 
 3.4 Modes
 ---------

@@ -623,6 +623,8 @@ module irec
   logic [31:0] request_data;
   logic        bank_ack;
   logic [31:0] bank_rdata;
+  logic        bank_held;
+  logic        held_seen;
   logic        clear_max;
   events_t     events;
 
@@ -655,21 +657,26 @@ module irec
     .request_word  (request_word),
     .request_data  (request_data),
     .bank_ack      (bank_ack),
-    .bank_rdata    (bank_rdata)
+    .bank_rdata    (bank_rdata),
+    .bank_held     (bank_held),
+    .held_seen     (held_seen)
   );
 
   irec_registers u_registers (
-    .clk           (clk),
-    .reset_n       (reset_copy_n[RESET_REGISTERS]),
-    .port_reset_n  (port_reset_n),
-    .request       (request),
-    .request_write (request_write),
-    .request_word  (request_word),
-    .request_data  (request_data),
-    .bank_ack      (bank_ack),
-    .bank_rdata    (bank_rdata),
-    .events        (events),
-    .clear_max     (clear_max)
+    .clk            (clk),
+    .reset_n        (reset_copy_n[RESET_REGISTERS]),
+    .reset_window_n (reset_window_n),
+    .port_reset_n   (port_reset_n),
+    .request        (request),
+    .request_write  (request_write),
+    .request_word   (request_word),
+    .request_data   (request_data),
+    .bank_ack       (bank_ack),
+    .bank_rdata     (bank_rdata),
+    .bank_held      (bank_held),
+    .held_seen      (held_seen),
+    .events         (events),
+    .clear_max      (clear_max)
   );
 
   // ===========================================================================

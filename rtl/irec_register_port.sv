@@ -21,9 +21,11 @@ module irec_register_port (
   output logic [5:0]  request_word,
   output logic [31:0] request_data,
 
-  // From the register bank, in clk
+  // From and to the register bank, in clk
   input  logic        bank_ack,
-  input  logic [31:0] bank_rdata
+  input  logic [31:0] bank_rdata,
+  input  logic        bank_held,
+  output logic        held_seen
 );
 
   typedef enum logic [1:0] {
@@ -36,6 +38,7 @@ module irec_register_port (
   state_t state;
   logic   req_sampled;
   logic   bank_ack_sync;
+  logic   bank_held_sync;
 
   // Port reset and request
   always_ff @(posedge reg_clk) begin
@@ -56,9 +59,29 @@ module irec_register_port (
     .sync_out (bank_ack_sync)
   );
 
+  irec_sync u_held_sync (
+    .clk      (reg_clk),
+    .async_in (bank_held),
+    .sync_out (bank_held_sync)
+  );
+
+  // The bank leaves its hold only once it sees held_seen with the request
+  // low. held_seen rises on the edge that drops a waiting request, so the
+  // request is low by the time the bank sees it.
+  always_ff @(posedge reg_clk) begin
+    if (!port_reset_n) begin
+      held_seen <= 1'b0;
+    end else begin
+      held_seen <= bank_held_sync;
+    end
+  end
+
   // Four-phase handshake with the bank
   // The bank acknowledge must have fallen before a new request is raised, so
-  // an acknowledge left over from before a port reset is never taken.
+  // an acknowledge left over from before a port reset is never taken. While
+  // the bank holds after a core reset, a waiting request is dropped and
+  // raised again once the hold ends. An acknowledge that has already reached
+  // the synchronizer is still taken.
   always_ff @(posedge reg_clk) begin
     if (!port_reset_n) begin
       state     <= IDLE;
@@ -68,7 +91,7 @@ module irec_register_port (
     end else begin
       case (state)
         IDLE: begin
-          if (req_sampled & ~bank_ack_sync) begin
+          if (req_sampled & ~bank_ack_sync & ~bank_held_sync) begin
             request <= 1'b1;
             state   <= REQUEST;
           end
@@ -78,6 +101,9 @@ module irec_register_port (
             reg_rdata <= bank_rdata;
             reg_ack   <= 1'b1;
             state     <= ACKNOWLEDGE;
+          end else if (bank_held_sync) begin
+            request <= 1'b0;
+            state   <= IDLE;
           end
         end
         ACKNOWLEDGE: begin

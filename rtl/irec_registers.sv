@@ -7,6 +7,7 @@ module irec_registers
 (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        reset_window_n,
 
   // From the register port, in reg_clk
   input  logic        port_reset_n,
@@ -15,9 +16,11 @@ module irec_registers
   input  logic [5:0]  request_word,
   input  logic [31:0] request_data,
 
-  // To the register port
+  // To and from the register port
   output logic        bank_ack,
   output logic [31:0] bank_rdata,
+  output logic        bank_held,
+  input  logic        held_seen,
 
   // Core
   input  events_t     events,
@@ -46,13 +49,18 @@ module irec_registers
   // Core side of the handshake
   // ---------------------------------------------------------------------------
 
-  // The handshake runs on the port reset brought into clk, not on reset_n,
-  // so a core reset can neither drop a raised acknowledge nor serve one
-  // request twice. An access waits while the bank is in reset.
+  // The handshake runs on the port reset brought into clk. A core reset
+  // withdraws the acknowledge from edge E0, so the port takes it only if its
+  // synchronizer sampled it before the reset. The bank then holds every
+  // access until the port has seen the hold and dropped its request, and a
+  // request that the port raises again is served once, after the reset.
   logic handshake_reset_n;
   logic request_sync;
   logic request_seen;
+  logic held_seen_sync;
   logic bank_ready;
+  logic bank_open;
+  logic closing;
   logic access;
   logic access_write;
 
@@ -68,12 +76,42 @@ module irec_registers
     .sync_out (request_sync)
   );
 
+  irec_sync u_held_sync (
+    .clk      (clk),
+    .async_in (held_seen),
+    .sync_out (held_seen_sync)
+  );
+
   always_ff @(posedge clk) begin
     bank_ready   <= reset_n;
     request_seen <= request_sync;
   end
 
-  assign access       = request_sync & request_seen & ~bank_ack & bank_ready;
+  // reset_window_n covers edges E0 to C0+1, and the bank's own reset the
+  // rest, so the bank is open only from edge C0+3 on.
+  assign bank_open = reset_window_n & reset_n & bank_ready;
+
+  // Hold after a core reset
+  always_ff @(posedge clk) begin
+    if (!handshake_reset_n) begin
+      bank_held <= 1'b0;
+      closing   <= 1'b0;
+    end else if (bank_held) begin
+      if (bank_open && held_seen_sync && !request_sync) begin
+        bank_held <= 1'b0;
+        closing   <= 1'b1;
+      end
+    end else if (closing) begin
+      if (!held_seen_sync) begin
+        bank_held <= ~bank_open;
+        closing   <= 1'b0;
+      end
+    end else if (!reset_window_n) begin
+      bank_held <= 1'b1;
+    end
+  end
+
+  assign access       = request_sync & request_seen & ~bank_ack & ~bank_held & ~closing & bank_ready;
   assign access_write = access & request_write;
 
   // The read value passes a register before the acknowledge register, so
@@ -90,7 +128,7 @@ module irec_registers
   end
 
   always_ff @(posedge clk) begin
-    if (!handshake_reset_n) begin
+    if (!handshake_reset_n || !reset_window_n) begin
       bank_ack <= 1'b0;
     end else if (access) begin
       bank_ack <= 1'b1;

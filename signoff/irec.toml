@@ -46,8 +46,8 @@ reason = "flip-flops are swapped for scan flip-flops and stitched after the floo
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_register_port.request", "u_registers.bank_ack"]
-reason = "four-phase handshake of the register port: each side sees the other's flag through a two-stage synchronizer and changes its own only after seeing it"
+from   = ["u_register_port.request", "u_registers.bank_ack", "u_registers.bank_held", "u_register_port.held_seen"]
+reason = "four-phase handshakes of the register port, the access and the hold after a core reset: each side sees the other's flag through a two-stage synchronizer and changes its own only after seeing it"
 
 [[crossing]]
 scheme = "reset"

@@ -42,8 +42,10 @@ $(RUNS):
 	  --top-module $(test)_tb -Mdir $(dir) -o sim $(dir)/irec_pkg.sv $($(test)_FILES) $(test)_tb.sv \
 	  > $(dir)/build.log 2>&1 || (tail -20 $(dir)/build.log; exit 1)
 	@echo "$(test) at $(lanes) lanes"
-	cd $(ROOT) && $(dir)/sim > $(dir)/run.log 2>&1; grep -E "pass|PASS|FAIL|Error|cycles|checked|words" $(dir)/run.log
-	@grep -q "^PASS $(test)_tb" $(dir)/run.log
+	@cd $(ROOT) && $(dir)/sim > $(dir)/run.log 2>&1; status=$$?; \
+	  grep -E "pass|PASS|FAIL|ERROR|Error|cycles|checked|words|trials" $(dir)/run.log | awk 'NR <= 40 || /^(PASS|FAIL)/'; \
+	  [ $$status -eq 0 ] || echo "ERROR: the simulation exited with status $$status"; \
+	  [ $$status -eq 0 ] && grep -q "^PASS $(test)_tb" $(dir)/run.log
 
 # -----------------------------------------------------------------------------
 # Fault run: one expected line buffer write changed
