@@ -17,7 +17,7 @@ include tools/simulate.mk
 
 .PHONY: ci signoff-function check-placed check-floorplan check-slvt check-views netlist \
         fourstate fourstate-rtl fourstate-netlist scanshift check-cases check-bench-cases bench-probes \
-        check-outline unit-write-queue unit-revision revision-netlist
+        check-outline unit-write-queue unit-revision unit-counts revision-netlist
 
 # -----------------------------------------------------------------------------
 # Continuous integration
@@ -28,7 +28,7 @@ include tools/simulate.mk
 # others. Steps after the placement wait for it and are reported as failed,
 # not run, when it fails.
 CI_LOGS          = $(BUILD)/ci
-CI_STEPS         = signoff-function bench-probes check-bench-cases unit-write-queue unit-revision place \
+CI_STEPS         = signoff-function bench-probes check-bench-cases unit-write-queue unit-revision unit-counts place \
                    check-placed equivalence-placed early check-floorplan check-outline check-slvt \
                    fourstate scanshift check-cases
 CI_AFTER_LAYOUT  = check-placed equivalence-placed early check-floorplan check-outline check-slvt \
@@ -370,6 +370,25 @@ unit-revision:
 	grep -q '^revision: PASS' $(CHECKS)/revision_rtl.log
 	$(call expect_fail,revision_metal_one,METAL reads 0x00 (expected 0x01),$(SIM_TIMEOUT) \
 	    $(call run_simulation,revision_tb,tb/models/*.sv $(RTL) $(REVISION_TB),+metal=1))
+
+# PICTURES and CUS read while a stream is held, against the transfers
+# counted at the ports, then on two copies of the RTL that count inside the
+# stream buffers, which must fail
+COUNTS_TB    = tests/unit/counts/counts_tb.sv
+COUNTS_FAULT = $(CASE_LOGS)/rtl_counts
+
+# $(call counts_on_patch,CASE)
+counts_on_patch = rm -rf $(COUNTS_FAULT)_$(1) && mkdir -p $(COUNTS_FAULT)_$(1) && cp -r rtl $(COUNTS_FAULT)_$(1)/ && \
+    patch -p1 -d $(COUNTS_FAULT)_$(1) < $(CASES)/$(1).patch && \
+    $(SIM_TIMEOUT) $(call run_simulation,counts_tb,tb/models/*.sv $(addprefix $(COUNTS_FAULT)_$(1)/,$(RTL)) $(COUNTS_TB))
+
+unit-counts:
+	mkdir -p $(CHECKS)
+	$(SIM_TIMEOUT) $(call run_simulation,counts_tb,tb/models/*.sv $(RTL) $(COUNTS_TB)) \
+	    2>&1 | tee $(CHECKS)/counts_rtl.log
+	grep -q '^counts: PASS' $(CHECKS)/counts_rtl.log
+	$(call expect_fail,counts_pictures_in_buffer,PICTURES reads [0-9]* while,$(call counts_on_patch,counts_pictures_in_buffer))
+	$(call expect_fail,counts_cus_in_buffer,CUS reads [0-9]* while,$(call counts_on_patch,counts_cus_in_buffer))
 
 # The same read on a netlist, with the METAL value that its layout carries
 revision-netlist: $(PLACED_NETLIST) $(CELL_MODELS)

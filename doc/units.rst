@@ -9,12 +9,14 @@ The block is built from the units below, one module per file in ``rtl/``.
 Every unit is clocked by ``clk`` and takes ``reset_n``, a synchronous
 active-low reset from the top's reset pipeline, except the register port
 front end, which runs on ``reg_clk``. All units leave reset on the same edge.
+The register bank also takes ``reset_window_n`` (section 4.9).
 
 =========================  ===================================================
 Module                     Contents
 =========================  ===================================================
 ``irec_pkg``               ``LANES`` and the shared types
-``irec``                   ports, skid buffers, reset pipeline, SRAM and unit
+``irec``                   ports, skid buffers, reset pipeline, transfer
+                           events for ``PICTURES`` and ``CUS``, SRAM and unit
                            instances, scan gating
 ``irec_sequencer``         descriptor queue and decode, derived-tree jobs,
                            4x4 availability map, picture edges, line issue,
@@ -301,8 +303,10 @@ plane needs it (Luma Intra Prediction, section 6).
 4.8 Register events
 -------------------
 
-The core reports to ``irec_registers`` with one-cycle pulses and a few
-levels, as ``irec_pkg::events_t``. The bank returns ``clear_max``.
+The units and the top report to ``irec_registers`` with one-cycle pulses and
+a few levels, as ``irec_pkg::events_t``. The bank returns ``clear_max``. The
+top forms the two count pulses from the transfers at the ports, each through
+one register, so a word that still waits in a skid buffer is not counted.
 
 =========================  ===================================================
 Field                      Meaning
@@ -311,13 +315,49 @@ Field                      Meaning
 ``reserved_kind``          sets ``ERROR.RESERVED_KIND``
 ``marker``                 sets ``ERROR.MARKER``
 ``picture_mismatch``       sets ``ERROR.PICTURE_MISMATCH``
-``picture_start``          counts ``PICTURES``
-``cu_done``                counts ``CUS``
+``picture_start``          counts ``PICTURES``, one for each kind 0 descriptor
+                           taken at the ``desc_*`` port
+``cu_done``                counts ``CUS``, one for each beat taken at the
+                           ``rec_*`` port with tag bit 13 (``last``) set
 ``turnaround_valid``       a new turnaround count
 ``turnaround``             the count, 8 bits, saturated
 ``active``                 ``STATUS.ACTIVE``
 ``aligning``               ``STATUS.ALIGNING``
 =========================  ===================================================
+
+4.9 Register handshake
+----------------------
+
+``irec_register_port`` in ``reg_clk`` and ``irec_registers`` in ``clk``
+exchange the signals below. The receiver passes ``port_reset_n``,
+``request``, ``bank_ack``, ``bank_held`` and ``held_seen`` through a two-flop
+synchronizer. The access fields and the read data cross without one, because
+the handshake holds them stable while they are sampled. The hold after a core
+reset is described in the Block Specification, section 3.3. In the table,
+port stands for ``irec_register_port`` and bank for ``irec_registers``.
+
+=========================  =========  =========================================
+Signal                     Dir        Meaning
+=========================  =========  =========================================
+``port_reset_n``           port>bank  ``reg_rst_n`` registered in ``reg_clk``,
+                                      which resets the bank's side of the
+                                      handshake
+``request``                port>bank  access request, four-phase with
+                                      ``bank_ack``
+``request_write``          port>bank  1 for a write
+``request_word``           port>bank  word address, ``reg_addr[7:2]``
+``request_data``           port>bank  write data
+``bank_ack``               bank>port  access done, cleared from edge E0 by a
+                                      core reset
+``bank_rdata``             bank>port  read data, loaded with ``bank_ack``
+``bank_held``              bank>port  the bank holds after a core reset and
+                                      serves no access
+``held_seen``              port>bank  the front end has seen ``bank_held``
+``reset_window_n``         top>bank   core reset from the port on, low from
+                                      edge E0 to edge C0+1 (Interface
+                                      Specification, section 8), the same
+                                      signal that resets the stream buffers
+=========================  =========  =========================================
 
 5 Reference file
 ================

@@ -177,7 +177,6 @@ module irec
 
   logic                  illegal_field;
   logic                  reserved_kind;
-  logic                  picture_start;
   logic                  picture_active;
   logic                  sequencer_aligning;
 
@@ -221,7 +220,6 @@ module irec
     .loop_hold          (loop_hold),
     .illegal_field      (illegal_field),
     .reserved_kind      (reserved_kind),
-    .picture_start      (picture_start),
     .picture_active     (picture_active),
     .aligning           (sequencer_aligning)
   );
@@ -566,7 +564,6 @@ module irec
   // Reconstruction
   // ===========================================================================
 
-  logic                  cu_done;
   logic                  turnaround_valid;
   logic [7:0]            turnaround;
 
@@ -607,7 +604,6 @@ module irec
     .lb_write_x         (lb_write_x),
     .lb_write_data      (lb_write_data),
     .lb_write_mask      (lb_write_mask),
-    .cu_done            (cu_done),
     .turnaround_valid   (turnaround_valid),
     .turnaround         (turnaround)
   );
@@ -628,14 +624,25 @@ module irec
   logic        clear_max;
   events_t     events;
 
+  // Counted transfers
+  // PICTURES and CUS count at the ports, so a word still waiting in a stream
+  // buffer is not counted.
+  logic picture_taken;
+  logic cu_sent;
+
+  always_ff @(posedge clk) begin
+    picture_taken <= desc_valid & desc_ready & (desc_data[63:62] == 2'd0);
+    cu_sent       <= rec_valid & rec_ready & rec_data[93];
+  end
+
   always_comb begin
     events                  = '0;
     events.illegal_field    = illegal_field;
     events.reserved_kind    = reserved_kind;
     events.marker           = marker_error;
     events.picture_mismatch = picture_mismatch;
-    events.picture_start    = picture_start;
-    events.cu_done          = cu_done;
+    events.picture_start    = picture_taken;
+    events.cu_done          = cu_sent;
     events.turnaround_valid = turnaround_valid;
     events.turnaround       = turnaround;
     events.active           = picture_active;

@@ -59,7 +59,6 @@ module irec_reconstruct
   output logic     [1:0]                 lb_write_mask,
 
   // Events
-  output logic                           cu_done,
   output logic                           turnaround_valid,
   output logic     [7:0]                 turnaround
 );
@@ -763,8 +762,6 @@ module irec_reconstruct
     rec_data[93]    = beat_last && tile_last[read_index];
     rec_data[94]    = (read_beat == 3'd0) && tile_first[read_index];
   end
-
-  assign cu_done = transfer && rec_data[93];
 
   // ---------------------------------------------------------------------------
   // Turnaround monitor

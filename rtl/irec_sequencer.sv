@@ -58,7 +58,6 @@ module irec_sequencer
   // Events
   output logic                           illegal_field,
   output logic                           reserved_kind,
-  output logic                           picture_start,
   output logic                           picture_active,
   output logic                           aligning
 );
@@ -445,13 +444,11 @@ module irec_sequencer
       picture_active <= 1'b0;
       illegal_field  <= 1'b0;
       reserved_kind  <= 1'b0;
-      picture_start  <= 1'b0;
       alloc_valid    <= 1'b0;
       alloc          <= '0;
     end else begin
       illegal_field <= 1'b0;
       reserved_kind <= 1'b0;
-      picture_start <= 1'b0;
 
       case (decode_state)
         DECODE_IDLE: begin
@@ -467,7 +464,6 @@ module irec_sequencer
             picture_width  <= (field_width == 11'd0 || field_width > 11'd1920) ? 11'd1920 : field_width;
             picture_height <= (field_height == 11'd0) ? 11'd2047 : field_height;
             illegal_field  <= (field_width == 11'd0 || field_width > 11'd1920 || field_height == 11'd0);
-            picture_start  <= 1'b1;
             picture_active <= 1'b1;
             align_state    <= 1'b0;
             discarded      <= 1'b0;

@@ -69,7 +69,6 @@ module tb_control;
   logic                loop_hold;
   logic                illegal_field;
   logic                reserved_kind;
-  logic                picture_start;
   logic                picture_active;
   logic                aligning;
   logic                lb_read_valid;
@@ -107,7 +106,6 @@ module tb_control;
   logic [10:0]         lb_write_x;
   sample_t [7:0]       lb_write_data;
   logic [1:0]          lb_write_mask;
-  logic                cu_done;
   logic                abandon = 1'b0;
   logic                turnaround_valid;
   logic [7:0]          turnaround;
@@ -152,7 +150,6 @@ module tb_control;
     .loop_hold          (loop_hold),
     .illegal_field      (illegal_field),
     .reserved_kind      (reserved_kind),
-    .picture_start      (picture_start),
     .picture_active     (picture_active),
     .aligning           (aligning)
   );
@@ -247,7 +244,6 @@ module tb_control;
     .lb_write_x         (lb_write_x),
     .lb_write_data      (lb_write_data),
     .lb_write_mask      (lb_write_mask),
-    .cu_done            (cu_done),
     .turnaround_valid   (turnaround_valid),
     .turnaround         (turnaround)
   );
@@ -1077,11 +1073,18 @@ module tb_control;
   // Control signals are known in every cycle after reset
   // ===========================================================================
 
+  // The top counts pictures and CUs from these port transfers.
+  logic picture_taken;
+  logic cu_sent;
+
+  assign picture_taken = desc_valid & desc_ready & (desc_data[63:62] == 2'd0);
+  assign cu_sent       = rec_valid & rec_ready & rec_data[93];
+
   always @(posedge clk) begin
     if (reset_n && $isunknown({desc_ready, alloc_valid, fetch_valid, reference_load, issue_valid, loop_hold,
                                output_release, writeback_idle, rline_pop, rec_valid, stage_valid, corner_valid,
-                               left_write_valid, lb_read_valid, lb_write_valid, cu_done, turnaround_valid,
-                               illegal_field, reserved_kind, picture_start, picture_active, aligning})) begin
+                               left_write_valid, lb_read_valid, lb_write_valid, cu_sent, turnaround_valid,
+                               illegal_field, reserved_kind, picture_taken, picture_active, aligning})) begin
       $display("ERROR: unknown control signal in cycle %0d", cycle);
       errors++;
     end

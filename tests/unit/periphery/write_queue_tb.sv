@@ -50,7 +50,6 @@ module write_queue_tb;
   logic [10:0]           lb_write_x;
   sample_t [7:0]         lb_write_data;
   logic [1:0]            lb_write_mask;
-  logic                  cu_done;
   logic                  turnaround_valid;
   logic [7:0]            turnaround;
 
