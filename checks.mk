@@ -28,7 +28,8 @@ include tools/simulate.mk
 # others. Steps after the placement wait for it and are reported as failed,
 # not run, when it fails.
 CI_LOGS          = $(BUILD)/ci
-CI_STEPS         = signoff-function bench-probes check-bench-cases unit-write-queue unit-revision unit-counts place \
+CI_STEPS         = signoff-function bench-probes check-bench-cases unit-write-queue unit-revision unit-counts \
+                   unit-control unit-periphery unit-prediction place \
                    check-placed equivalence-placed early check-floorplan check-outline check-slvt \
                    fourstate scanshift check-cases
 CI_AFTER_LAYOUT  = check-placed equivalence-placed early check-floorplan check-outline check-slvt \
@@ -45,14 +46,24 @@ CI_NETLIST_STEPS = equivalence-placed fourstate scanshift
 # equivalence proof 4 for about a minute, beside the function sign-off and
 # the testbench build. The testbench build compiles one large file for most
 # of its time, so more jobs do not shorten it.
+#
+# The control, periphery and prediction unit tests start when the
+# equivalence proof ends. Early sign-off is down to one core by then, and
+# the three tests take 2 cores each beside the function sign-off and the
+# testbench build.
 CI_FUNCTION_JOBS       = 7
 CI_BENCH_JOBS          = 2
 CI_EQUIVALENCE_THREADS = 4
+CI_UNIT_JOBS           = 2
+CI_UNIT_STEPS          = unit-control unit-periphery unit-prediction
 
 ci_options_signoff-function   = CI_JOBS=$(CI_FUNCTION_JOBS)
 ci_options_bench-probes       = BENCH_JOBS=$(CI_BENCH_JOBS)
 ci_options_check-bench-cases  = BENCH_JOBS=$(CI_BENCH_JOBS)
 ci_options_equivalence-placed = THREADS=$(CI_EQUIVALENCE_THREADS)
+ci_options_unit-control       = UNIT_JOBS=$(CI_UNIT_JOBS)
+ci_options_unit-periphery     = UNIT_JOBS=$(CI_UNIT_JOBS)
+ci_options_unit-prediction    = UNIT_JOBS=$(CI_UNIT_JOBS)
 
 # Steps after the placement take its database as built. Every make call
 # rehashes the stage inputs, and calls that did so side by side would race
@@ -123,6 +134,7 @@ $(CI_STEP_TARGETS): ci-step-%:
 $(addprefix ci-step-,$(CI_AFTER_LAYOUT)): ci-step-place
 $(addprefix ci-step-,$(CI_NETLIST_STEPS) check-cases): ci-netlist
 ci-step-check-bench-cases: ci-step-bench-probes
+$(addprefix ci-step-,$(CI_UNIT_STEPS)): ci-step-equivalence-placed
 
 ci-netlist: ci-step-place
 	@if grep -q '^PASS' $(CI_LOGS)/place.result 2>/dev/null; then \
@@ -357,6 +369,22 @@ case-bench_index_range:
 # and the same test with one expected write changed, which must fail
 unit-write-queue:
 	$(MAKE) -C tests/unit/periphery write_queue_fault
+
+# Control, periphery and prediction unit tests at both lane counts. The
+# write queue test of the periphery runs in unit-write-queue.
+UNIT_JOBS ?= 4
+
+.PHONY: unit-control unit-periphery unit-prediction
+
+unit-control:
+	$(MAKE) -C tests/unit/control -j $(UNIT_JOBS) --output-sync=target THREADS=1
+
+unit-periphery:
+	$(MAKE) -C tests/unit/periphery -j $(UNIT_JOBS) --output-sync=target THREADS=1 \
+	    TESTS="residual line_buffer registers skid_buffer"
+
+unit-prediction:
+	THREADS=$(UNIT_JOBS) tests/unit/prediction/run.sh
 
 # REVISION read over the register port on the RTL, then the same test with
 # METAL expected at 1, which must fail

@@ -54,15 +54,18 @@ check-views`), run early sign-off (`make early`), draw pictures and reports
 register_arrays`), and build the C reference model and its cases (`make -C
 model`, with `cases`, `check` and `range`). The testbench is
 `tests/run_bench.sh`, with `make check-bench-cases` for its bad input. The unit
-tests are run by `make -C tests/unit/periphery`, `make -C tests/unit/control`,
-`tests/unit/prediction/run.sh`, `make unit-write-queue`, `make unit-revision`
-and `make revision-netlist`.
+tests are run by `make unit-control`, `make unit-periphery`, `make
+unit-prediction`, `make unit-write-queue`, `make unit-revision`, `make
+unit-counts` and, on a netlist, `make revision-netlist`.
 
 Test command: `make ci`, which `.ci/run` calls after installing its packages.
 It runs sign-off's `lock`, `design`, `bench`, `coverage` and `mutants` checks,
-the testbench and unit tests with their bad inputs, the flow to the placed
-design with its checks, equivalence and early sign-off, and the four-state and
-scan shift simulations. It ends with the line `N passed, N failed`, and each
+the testbench with its bad input, every unit test in `tests/unit/` on the RTL
+(the control, periphery and prediction tests at 4 and 8 lanes, and the write
+queue, revision and counts tests with their bad inputs), the flow to the
+placed design with its checks, equivalence and early sign-off, and the
+four-state and scan shift simulations. `make revision-netlist` is not part of
+it. It ends with the line `N passed, N failed`, and each
 check has its own target in `checks.mk`.
 
 ## Tools
