@@ -1443,7 +1443,7 @@ own and raises ``REVISION.METAL``.
 16.1 Revision register
 ----------------------
 
-``REVISION`` (Interface Specification, section 6) reads ``BASE`` = 0x12 in
+``REVISION`` (Interface Specification, section 6) reads ``BASE`` = 0x13 in
 bits 15:8 and ``METAL`` = 0 in bits 7:0. ``BASE`` is the package constant
 ``REVISION_BASE``. Each ``METAL`` bit is an instance of ``irec_metal_tie``,
 and synthesis reads ``flow/cells/irec_metal_tie.v`` in its place, which

@@ -27,7 +27,7 @@ package irec_pkg;
 
   // Each bit of the metal revision is a kept tie cell in irec_registers, so
   // a metal-only change can rewire it.
-  localparam logic [7:0] REVISION_BASE  = 8'h12;
+  localparam logic [7:0] REVISION_BASE  = 8'h13;
   localparam logic [7:0] REVISION_METAL = 8'h00;
 
   typedef logic [SAMPLE_BITS-1:0]   sample_t;

@@ -145,7 +145,7 @@ module revision_tb;
   // REVISION fields
   // ===========================================================================
 
-  logic [7:0]  base  = 8'h12;
+  logic [7:0]  base  = 8'h13;
   logic [7:0]  metal = 8'h00;
   logic [31:0] first_read;
   bit          first_taken = 1'b0;
