@@ -147,10 +147,11 @@ path crosses the boundary.
 3.2 Descriptors and residuals
 -----------------------------
 
-A CU's residuals are taken only after its descriptor has been taken, and the
-block buffers the residuals of two CUs. The parser must therefore send a
-descriptor without waiting for the transform to deliver that CU's residuals,
-or the two streams can wait for each other.
+Apart from the two beats that the port's buffer holds, a CU's residuals are
+taken only after its descriptor has been taken, and the block buffers the
+residuals of two CUs. The parser must therefore send a descriptor without
+waiting for the transform to deliver that CU's residuals, or the two streams
+can wait for each other.
 
 The parser numbers its picture start descriptors modulo 16, and the transform
 sends the same number on ``res_picture`` with the ``res_first`` beat of that

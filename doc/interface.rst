@@ -126,8 +126,8 @@ for splits 1, 3 and 4 and left to right for splits 2, 5 and 6. Each job takes
 the mode of the part that contains it. A job is also one transform block.
 
 A field outside its legal range is replaced as follows, and
-``ERROR.ILLEGAL_FIELD`` is set. The CU is then reconstructed and consumes its
-residuals as if the replacement value had been sent.
+``ERROR.ILLEGAL_FIELD`` is set (section 6). The CU is then reconstructed and
+consumes its residuals as if the replacement value had been sent.
 
 ==================================  ==========================================
 Illegal value                       Replacement
@@ -142,11 +142,15 @@ a legal luma mode (Luma Intra
 Prediction, section 2)
 ==================================  ==========================================
 
+Each field is judged on the fields before it as replaced: the split on the
+replaced size, and the modes and ``ipf`` on the replaced split. An ``ipf``
+flag on a CU whose split, after replacement, is not 0 is an illegal field and
+is replaced by 0, because the decoding process codes no IPF flag for such a
+CU.
+
 CU positions are not checked. The source must send CUs inside the picture and
-in decoding order, and every picture holds at least one CU. An ``ipf`` flag on a
-CU with a split is an illegal field and is replaced by 0, because the decoding
-process codes no IPF flag for such a CU. PCM CUs (mode 33) are not
-reconstructed by the block (Integration Notes, section 1).
+in decoding order, and every picture holds at least one CU. PCM CUs (mode 33)
+are not reconstructed by the block (Integration Notes, section 1).
 
 4 Residual stream
 =================
@@ -164,8 +168,9 @@ start descriptor. A beat with ``res_first`` where none is expected, or a first
 beat of a picture without it, sets ``ERROR.MARKER`` and starts the
 realignment of section 8.
 
-A CU's residuals are taken only after its descriptor has been taken. Residuals
-of up to two CUs are buffered.
+Apart from the two beats that the port's buffer holds, a CU's residuals are
+taken only after its descriptor has been taken. Residuals of up to two CUs are
+buffered.
 
 5 Reconstructed sample stream
 =============================
@@ -221,20 +226,18 @@ Address  Name            Access  Reset value   Contents
 0x04     ``CONFIG``      RO      4             bits 3:0 ``LANES``, 4 or 8
 0x08     ``CONTROL``     WO      --            bit 0 ``CLEAR_MAX``: writing 1 clears
                                                ``TURNAROUND.MAX``; reads 0
-0x0C     ``STATUS``      RO      0             bit 0 ``ACTIVE``: set by a picture
-                                               start, cleared by reset or
-                                               realignment;
-                                               bit 1 ``ALIGNING``: a stream is being
-                                               discarded (section 8)
+0x0C     ``STATUS``      RO      0             status bits (below)
 0x10     ``ERROR``       RW1C    0             sticky error bits (below)
 0x14     ``TURNAROUND``  RO      0             bits 7:0 ``LAST``, bits 23:16 ``MAX``
-0x18     ``PICTURES``    RO      0             picture start descriptors taken
-0x1C     ``CUS``         RO      0             CUs whose last beat has been sent
+0x18     ``PICTURES``    RO      0             picture start descriptors taken at
+                                               the port
+0x1C     ``CUS``         RO      0             CUs whose last beat has been sent at
+                                               the port
 0x20     ``SCRATCH``     RW      0x5A5AA5A5    free for software
-0x28     ``REVISION``    RO      0x00001200    bits 15:8 ``BASE``: all-layer
-                                               revision, 0x12 at release 1.2;
+0x28     ``REVISION``    RO      0x00001300    bits 15:8 ``BASE``: all-layer
+                                               revision, 0x13 at release 1.3;
                                                bits 7:0 ``METAL``: metal revision,
-                                               0 at release 1.2;
+                                               0 at release 1.3;
                                                bits 31:16 read 0
 =======  ==============  ======  ============  ======================================
 
@@ -243,12 +246,28 @@ with every metal-only change. Each ``METAL`` bit is driven by a tie cell of
 its own, with a tie cell of the other value placed beside it, so that a
 metal-only change can flip the bit. Writes to ``REVISION`` are ignored.
 
+The ``STATUS`` bits are defined below. Bits 31:2 read 0.
+
+===  =====================  ====================================================
+Bit  Name                   Meaning
+===  =====================  ====================================================
+0    ``ACTIVE``             set by every picture start that the block takes,
+                            also during a realignment, and cleared by reset, by
+                            a ``MARKER`` error and when a realignment drops the
+                            descriptor stream's picture
+1    ``ALIGNING``           1 from the first descriptor or beat that a
+                            realignment discards, or from a ``MARKER`` error,
+                            until the streams are aligned (section 8)
+===  =====================  ====================================================
+
 The ``ERROR`` bits are set by the events below and cleared by writing 1.
 
 ===  =====================  ====================================================
 Bit  Name                   Set when
 ===  =====================  ====================================================
-0    ``ILLEGAL_FIELD``      a descriptor field was replaced (section 3)
+0    ``ILLEGAL_FIELD``      a field of a picture start, or of a CU that
+                            realignment does not discard, was replaced
+                            (section 3)
 1    ``RESERVED_KIND``      a descriptor of kind 2 or 3 was dropped
 2    ``MARKER``             ``res_first`` came where none was expected, or was
                             missing on a picture's first beat
