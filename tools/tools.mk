@@ -18,6 +18,11 @@ export LAYOUT_HOOKS := tools/layout_hooks.tcl
 # $(call run_picture,SCRIPT)
 run_picture = QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(1)
 
+# $(call run_netlist_timing,SCRIPT)
+#
+# The timer alone, on a netlist and Liberty, as the SoC reads the hand-off
+run_netlist_timing = sta -no_init -exit $(1)
+
 SYNTHESIS_SCRIPT := tools/synth.tcl
 
 # $(call strip_view_header,IN)
