@@ -247,13 +247,14 @@ views: $(BUILD)/views.done
 $(BUILD)/views.hash: $(BUILD)/finish.hash flow/views.tcl scripts/abstract_lef.py tools/tools.mk $(FUNC_SDC) $(SHIFT_SDC) FORCE
 	$(hash_inputs)
 $(BUILD)/views.done: $(BUILD)/views.hash $(BUILD)/finish.done
-	mkdir -p $(BUILD)/views
-	grep -v '^set_driving_cell' $(FUNC_SDC) > $(BUILD)/views/irec_func_undriven.sdc
-	IREC_CORNER=slow VIEW_SDC=$(BUILD)/views/irec_func_undriven.sdc \
+	rm -rf $(BUILD)/views
+	mkdir -p $(BUILD)/views/raw
+	grep -v '^set_driving_cell' $(FUNC_SDC) > $(BUILD)/views/raw/irec_func_undriven.sdc
+	IREC_CORNER=slow VIEW_SDC=$(BUILD)/views/raw/irec_func_undriven.sdc \
 	    $(call run_layout,flow/views.tcl) 2>&1 | tee $(LOGS)/views_slow.log
-	IREC_CORNER=fast VIEW_SDC=$(BUILD)/views/irec_func_undriven.sdc \
+	IREC_CORNER=fast VIEW_SDC=$(BUILD)/views/raw/irec_func_undriven.sdc \
 	    $(call run_layout,flow/views.tcl) 2>&1 | tee $(LOGS)/views_fast.log
-	cd $(BUILD)/views && mkdir -p raw && mv irec.lef irec_ss.lib irec_ff.lib raw/
+	cd $(BUILD)/views && mv irec.lef irec_ss.lib irec_ff.lib raw/
 	$(call strip_view_header,$(BUILD)/views/raw/irec.lef) > $(BUILD)/views/raw/irec_plain.lef
 	python3 scripts/abstract_lef.py $(BUILD)/views/raw/irec_plain.lef $(BUILD)/final/irec.def \
 	    $(BUILD)/views/raw/irec_abstract.lef
@@ -264,8 +265,28 @@ $(BUILD)/views.done: $(BUILD)/views.hash $(BUILD)/finish.done
 	      $(call strip_view_header,$(BUILD)/views/raw/irec_$$corner.lib); } > $(BUILD)/views/irec_$$corner.lib; \
 	done
 	cp $(BUILD)/final/irec.v $(BUILD)/final/irec.spef $(BUILD)/final/irec.gds $(BUILD)/views/
-	cp $(FUNC_SDC) $(SHIFT_SDC) $(BUILD)/views/
 	@touch $@
+
+# Hand-off SDCs of each mode at SS and FF
+#
+# The committed SDCs take their reference pins from the sign-off helper,
+# which the SoC does not have, and sign-off resolves it for each mode and
+# corner on its own extraction, so the register nearest the mean arrival
+# differs between SS and FF. Each hand-off SDC is the committed one with the
+# clock and reference pin that the sign-off run read (SIGNOFF_OUT) written
+# out, so it loads alone and gives the budgets that were signed off.
+SIGNOFF_OUT  ?= build/signoff/full
+HANDOFF_SDCS := func_ss func_ff shift_ss shift_ff
+
+.PHONY: handoff-sdc
+
+handoff-sdc: $(BUILD)/views.done
+	for view in $(HANDOFF_SDCS); do \
+	    mode=$${view%_*}; tag=$${view#*_}; \
+	    python3 scripts/handoff_sdc.py --sdc constraints/irec_$$mode.sdc --corner $${tag^^} \
+	        --signed $(SIGNOFF_OUT)/timing/$$mode/$${tag^^}/effective.sdc \
+	        --out $(BUILD)/views/irec_$$view.sdc || exit 1; \
+	done
 
 # The committed views, which sign-off compares with the ones just built
 handoff: $(BUILD)/views.done
@@ -280,10 +301,11 @@ handoff: $(BUILD)/views.done
 # files and builds everything anew, ECO included. The run's figures go to
 # runs/signoff.csv. The project's own checks of the final design follow: the
 # skew at the port registers on the extracted wires, the SLVT share, the
-# scan shift through every chain, and no unknown control output after
-# reset. Congestion and the keep-out are checked by the flow itself. Every
-# step runs, and the target fails if any one does. The sign-off tool takes
-# 4 cores to stay within the machine's memory.
+# hand-off views and SDCs as the SoC reads them, the scan shift through
+# every chain, and no unknown control output after reset. Congestion and
+# the keep-out are checked by the flow itself. Every step runs, and the
+# target fails if any one does. The sign-off tool takes 4 cores to stay
+# within the machine's memory.
 SIGNOFF_JOBS := 4
 
 signoff:
@@ -299,6 +321,7 @@ signoff:
 	grep -q '^clock_skew: 0 misses' $(LOGS)/clock_skew_final.log || status=1; \
 	python3 scripts/check_slvt.py $(BUILD)/final/irec.def || status=1; \
 	$(MAKE) check-views || status=1; \
+	$(MAKE) handoff-sdc check-handoff-sdc || status=1; \
 	$(MAKE) scanshift fourstate PLACED_NETLIST=$(BUILD)/final/irec.v \
 	    CHAIN_REPORT=$(BUILD)/final/scan_chains.txt || status=1; \
 	cat $(BUILD)/reports/congestion_8_groute.txt $(BUILD)/reports/keepout.txt \

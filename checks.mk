@@ -15,7 +15,7 @@ SIM_TIMEOUT    = timeout 900
 include tools/equivalence.mk
 include tools/simulate.mk
 
-.PHONY: ci signoff-function check-placed check-floorplan check-slvt check-views netlist \
+.PHONY: ci signoff-function check-placed check-floorplan check-slvt check-views check-handoff-sdc netlist \
         fourstate fourstate-rtl fourstate-netlist scanshift check-cases check-bench-cases bench-probes \
         check-outline unit-write-queue unit-revision unit-counts revision-netlist
 
@@ -190,6 +190,20 @@ check-views: $(BUILD)/views.done
 	python3 scripts/read_views.py --lef $(BUILD)/views/irec.lef --def $(BUILD)/final/irec.def \
 	    --slow $(BUILD)/views/irec_ss.lib --fast $(BUILD)/views/irec_ff.lib --sdc $(FUNC_SDC) \
 	    --skew $(BUILD)/reports/clock_skew_final_irec.txt --config signoff/irec.toml | tee $(BUILD)/reports/views.txt
+
+# Hand-off SDCs loaded alone on the hand-off netlist, each compared with
+# the constraints that the sign-off run read at its mode and corner.
+# Release 1.2's hand-off, which sourced the sign-off helper, must then fail.
+# This needs a sign-off run, so it runs in make signoff and not in CI.
+HANDOFF_SDC_CHECK = python3 scripts/check_handoff_sdc.py --jobs 4 --loader '$(call run_netlist_timing,)' \
+                        --netlist $(BUILD)/views/irec.v --signed $(SIGNOFF_OUT)/timing
+HANDOFF_SDC_VIEWS = $(foreach view,$(HANDOFF_SDCS),--handoff $(subst _, ,$(view)) $(BUILD)/views/irec_$(view).sdc)
+
+check-handoff-sdc: $(BUILD)/views.done
+	mkdir -p $(CHECKS)
+	$(HANDOFF_SDC_CHECK) --out $(CHECKS)/handoff_sdc $(HANDOFF_SDC_VIEWS) | tee $(CHECKS)/check_handoff_sdc.log
+	$(call expect_fail,handoff_sdc_release_1_2,FAIL  handoff_sdc_release_1_2.sdc source line,$(HANDOFF_SDC_CHECK) \
+	    --out $(CASE_LOGS)/handoff_sdc --handoff func ss $(CASES)/handoff_sdc_release_1_2.sdc)
 
 netlist: $(PLACED_NETLIST)
 

@@ -245,11 +245,16 @@ Ports                   ``func``     ``shift``
 ======================  ===========  ===========
 
 In ``func`` ``scan_en`` is held at 0 by case analysis, so the scan ports take
-no part in functional timing. The constraints of both modes are handed over
-as ``irec_func.sdc`` and ``irec_shift.sdc``. The layout keeps 12 ps of hold
-margin at every data input beyond the zero minimum delay, because the
-Liberty model reads port hold about 10 ps worse than flat timing of the
-layout (section 6.2).
+no part in functional timing. The constraints are handed over as one SDC
+for each mode and corner (``irec_func_ss.sdc``, ``irec_func_ff.sdc``,
+``irec_shift_ss.sdc`` and ``irec_shift_ff.sdc``), and each loads with no
+other file. Every budget in it counts from a ``-reference_pin``, the clock
+pin of the register that sign-off took at that corner as the one nearest the
+mean arrival of the block's registers. That register is not the same at SS
+and FF, so the SoC must read the SDC of the corner that it times. The layout
+keeps 12 ps of hold margin at every data input beyond the zero minimum
+delay, because the Liberty model reads port hold about 10 ps worse than flat
+timing of the layout (section 6.2).
 
 5.3 Keep-out
 ------------
@@ -329,12 +334,19 @@ SLVT and the others RVT. The SRAMs have one flavour only.
 -----------------------
 
 ``make views`` writes the hand-off from the final database: the GDS, the LEF
-abstract, Liberty models at SS and FF, the netlist, its parasitics (SPEF) and
-the constraints of both modes. The LEF and the two Liberty models are
-committed in ``views/``, and sign-off compares them with the ones that each
-run builds. The committed views are those of the release 1.2 build, byte
-for byte, and its LEF is release 1.1's, byte for byte. The GDS,
+abstract, Liberty models at SS and FF, the netlist and its parasitics
+(SPEF). ``make handoff-sdc`` then writes the four SDCs of section 5.2 from
+the constraints that a sign-off run read. The LEF and the two Liberty models
+are committed in ``views/``, and sign-off compares them with the ones that
+each run builds. The committed views are those of the release 1.3 build,
+byte for byte, and its LEF is release 1.1's, byte for byte. The GDS,
 netlist, SPEF and databases are build results only.
+
+``make check-handoff-sdc``, which ``make signoff`` runs, reads each SDC
+alone in a timer with the handed-over netlist and the kit's Liberty. It
+fails on a ``source`` line, an error or a warning, and it compares the
+clock, value and reference pin of every port delay with those that the
+sign-off run read at the same mode and corner.
 
 6.2 What was read from the views
 --------------------------------
