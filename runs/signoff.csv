@@ -4,21 +4,21 @@ irec,bench_dt16_cycles,91
 irec,bench_lanes,4
 irec,bench_turnaround_cycles,10
 irec,bench_workload_samples_per_cycle,2.624
-irec,cell_area_um2,14982.7
+irec,cell_area_um2,15023.1
 irec,core_area_um2,50021.5
 irec,cu32_lane_cycles,1020
 irec,die_area_um2,50021.5
 irec,dt16_overhead_cycles,27
-irec,excepted_endpoints,444
+irec,excepted_endpoints,452
 irec,exceptions,10
-irec,hold_slack_ns,0.005818
+irec,hold_slack_ns,0.004635
 irec,max_delays_ns,0.888889
 irec,period_ns,0.888889
-irec,power_mw,66.2902
-irec,setup_slack_ns,0.030742
-irec,synth_cells,72557
-irec,timed_endpoints,91906
-irec,wire_length_um,778876
+irec,power_mw,66.3067
+irec,setup_slack_ns,0.030905
+irec,synth_cells,72720
+irec,timed_endpoints,91938
+irec,wire_length_um,770654
 irec-d1,bench_cu32_cycles,255
 irec-d1,bench_dt16_cycles,91
 irec-d1,bench_lanes,4
