@@ -27,14 +27,15 @@ picture that contains a PCM CU must be reconstructed elsewhere as a whole.
 The ports, formats and registers are specified in the Interface
 Specification, and the block's sizes and budgets in the Block Specification.
 
-These notes describe release 1.2. Its layout figures come from the build of
-``make signoff`` in a clean clone of commit 2549778, release 1.2
-(``runs/signoff_release_1_2.rst``), and its power, drop and timing figures
-from the sign-off command's run on that build. Release 1.2 keeps release
-1.1's outline, pins, keep-out, port budgets and constraints, and adds the
-``REVISION`` register, spare cells and a metal-only ECO path. Section 9
-lists what changed from release 1.1 and what the SoC must act on, and
-section 8 what changed from release 1.0 to 1.1.
+These notes describe release 1.3. Its layout figures come from the build of
+``make signoff`` in a clean clone of commit 4429c83, release 1.3
+(``runs/signoff_release_1_3.rst``), and its power, drop and timing figures
+from the sign-off command's run on that build. Release 1.3 keeps release
+1.2's outline, pins, keep-out, port budgets, spare cells and metal-only ECO
+path, and repairs a register access across a core reset, the counts of
+``PICTURES`` and ``CUS`` and the hand-off constraints. Section 10 lists what
+changed from release 1.2 and what the SoC must act on, section 9 what
+changed from release 1.1 to 1.2, and section 8 from release 1.0 to 1.1.
 
 2 Clocks and resets
 ===================
@@ -55,24 +56,24 @@ Port         ``func``     ``shift``   Source
 ===========  ===========  ==========  ===================================================
 
 In scan shift ``scan_en`` is held at 1 and both clocks run at 200 MHz. The
-clock trees are built inside the block. The SoC balances its own clock to the
-mean arrival at the block's port registers, which the table gives for the
-release 1.2 build (port register report of the final layout,
-``clock_skew_final_irec.txt``).
+clock trees are built inside the block. The port budgets count from the mean
+clock arrival at the block's registers, so the SoC balances its own clock to
+that mean. The table gives it for the release 1.3 build, with the spread of
+the port registers' arrivals from it, from the clock report of the final
+layout (``clock_skew_final_irec.txt`` of ``make signoff`` at 4429c83).
 
-===========  ==========  =============  ===========================
-Clock        Corner      Port           Skew of the port registers
-                         registers      from their mean
-===========  ==========  =============  ===========================
-``clk``      SS          284.3 ps       within 6.6 ps
-``clk``      FF          167.1 ps       within 9.8 ps
-``reg_clk``  SS          94.9 ps        within 1.1 ps
-``reg_clk``  FF          55.8 ps        within 0.9 ps
-===========  ==========  =============  ===========================
+===========  ======  ============  ==============================
+Clock        Corner  Mean arrival  Port registers from the mean
+===========  ======  ============  ==============================
+``clk``      SS      279.2 ps      -10.4 to +28.0 ps
+``clk``      FF      163.2 ps      -2.7 to +15.9 ps
+``reg_clk``  SS      74.2 ps       -0.5 to +0.4 ps
+``reg_clk``  FF      44.3 ps       -0.6 to +0.5 ps
+===========  ======  ============  ==============================
 
 Each SRAM is clocked ahead of the registers that feed it, so that its 50 ps
 input hold is met without a buffer on every pin (Block Specification,
-section 11.4). In the release 1.2 build the lead is 27.2 to 33.7 ps at FF
+section 11.4). In the release 1.3 build the lead is 21.2 to 34.7 ps at FF
 over the seven macros. The SoC sees no SRAM pin, so the lead
 needs no action at the top.
 
@@ -283,17 +284,17 @@ within 3% of the supply on each rail, measured from the M7 pins. The drops of
 the block and of the SoC's grid add, so the SoC must keep its own drop to the
 M7 pins within the share that its budget leaves.
 
-The table gives the power figures of the release 1.2 build at TT from the
+The table gives the power figures of the release 1.3 build at TT from the
 sign-off command's run on it. Power comes from the activity of the bench run
 ``workload``.
 
 =====================================  ====================
 Figure                                 Value
 =====================================  ====================
-Total power, ``workload`` at TT        66.29 mW
+Total power, ``workload`` at TT        66.31 mW
 of which the seven SRAMs               50.2 mW
-Leakage at TT                          1.00 mW
-Static drop, VDD, from the M7 pins     0.74% (5.2 mV)
+Leakage at TT                          1.01 mW
+Static drop, VDD, from the M7 pins     0.70% (4.9 mV)
 Static drop, VSS, from the M7 pins     not read from this run
 =====================================  ====================
 
@@ -303,27 +304,27 @@ Static drop, VSS, from the M7 pins     not read from this run
 Scan is full, with 16 chains. Each ``scan_in`` port passes through an AND gate
 with ``scan_en`` before its chain, and each chain reaches its ``scan_out``
 port through another, so the scan ports are quiet in ``func``. Clock gates
-pass the clock while ``scan_en`` is 1. The chains of the release 1.2 build
-(``final/scan_chains.txt``) are listed below. They include the 137 spare
+pass the clock while ``scan_en`` is 1. The chains of the release 1.3 build
+(``final/scan_chains.txt``) are listed below. They include the 146 spare
 flip-flops.
 
 ===========  ===========  ===========================
 Chains       Clock        Flip-flops in each chain
 ===========  ===========  ===========================
-0 to 14      ``clk``      1,467 or 1,468 (22,014 in all)
-15           ``reg_clk``  80
+0 to 14      ``clk``      1,468 or 1,469 (22,028 in all)
+15           ``reg_clk``  83
 ===========  ===========  ===========================
 
-A shift takes 1,468 cycles of both clocks at 200 MHz. No chain crosses a
+A shift takes 1,469 cycles of both clocks at 200 MHz. No chain crosses a
 clock domain, so no lockup latch is needed. The scan shift simulation of the
-release 1.2 build's final netlist shifted 128 bits through every chain in
-1,596 cycles with no mismatch.
+release 1.3 build's final netlist shifted 128 bits through every chain in
+1,597 cycles with no mismatch.
 
 5.6 Threshold voltages
 ----------------------
 
-The block mixes three threshold flavours. Of the 85,103 placed cells of the
-release 1.2 build's final DEF, 15,650 are LVT, 61,870 RVT and 7,583 SLVT
+The block mixes three threshold flavours. Of the 84,722 placed cells of the
+release 1.3 build's final DEF, 15,288 are LVT, 61,881 RVT and 7,553 SLVT
 (8.9%, against a limit of 32%). The spare cells of the west input zone are
 SLVT and the others RVT. The SRAMs have one flavour only.
 
@@ -353,7 +354,7 @@ sign-off run read at the same mode and corner.
 
 ``scripts/read_views.py`` reads the views as the SoC would, and
 ``make signoff`` runs it as ``make check-views``. It read the following from
-the views of the release 1.2 build.
+the views of the release 1.3 build.
 
 * The LEF gives a block of 250.02 x 200.07 um, equal to the layout's outline,
   with the 411 signal pins of section 5.1 on their edges and layers.
@@ -364,9 +365,9 @@ the views of the release 1.2 build.
 * VDD and VSS are pins on M7 alone, 23 straps each of 0.544 um. The cell rails
   and the grid's lower stripes lie under the obstructions and are not pins.
 * Each Liberty model holds every signal pin of the LEF. ``clk`` and
-  ``reg_clk`` carry their insertion delay, at SS 191.2 to 298.4 ps for
-  ``clk`` and 76.9 to 82.2 ps for ``reg_clk``, and at FF 122.3 to 174.9 ps
-  and 48.8 to 52.4 ps. Every data input has setup and hold arcs and every
+  ``reg_clk`` carry their insertion delay, at SS 192.9 to 295.4 ps for
+  ``clk`` and 65.1 to 69.5 ps for ``reg_clk``, and at FF 124.7 to 176.1 ps
+  and 41.2 to 43.9 ps. Every data input has setup and hold arcs and every
   output a clock-to-output arc to its own clock, the ``reg_*`` ports to
   ``reg_clk`` and the rest to ``clk``. The four ignored inputs
   (``desc_data[61:60]``, ``reg_addr[1:0]``) have no arcs.
@@ -379,19 +380,21 @@ model and hold from the FF model.
 ==================  =====  ============  ===========
 Ports               Pins   Setup (ps)    Hold (ps)
 ==================  =====  ============  ===========
-``desc_*`` inputs   65     155.7         48.3
-``desc_ready``      1      303.9         63.2
-``res_*`` inputs    134    142.8         49.0
-``res_ready``       1      303.7         74.2
-``rec_*`` outputs   97     232.1         46.1
-``rec_ready``       1      79.3          56.4
-``rst_n``           1      138.5         35.3
-``reg_*`` inputs    43     2,770.2       25.2
-``reg_*`` outputs   33     2,688.4       76.1
+``desc_*`` inputs   65     153.0         48.2
+``desc_ready``      1      268.1         72.8
+``res_*`` inputs    134    168.5         43.3
+``res_ready``       1      281.5         83.5
+``rec_*`` outputs   97     243.5         52.1
+``rec_ready``       1      159.1         36.7
+``rst_n``           1      96.1          48.7
+``reg_*`` inputs    43     2,812.6       22.8
+``reg_*`` outputs   33     2,736.8       67.0
 ==================  =====  ============  ===========
 
-``rec_ready`` has the least setup margin of the core ports in release 1.2,
-79.3 ps, where release 1.1's least was ``rst_n`` at 82.3 ps.
+``rst_n`` has the least setup margin of the core ports in release 1.3,
+96.1 ps, because it now also reaches the register bank's acknowledge and
+hold registers on the edge that samples it (Block Specification, section
+3.3). Release 1.2's least was ``rec_ready`` at 79.3 ps.
 
 At release 1.0, before the layout kept its 12 ps of margin at the inputs,
 the FF model read -1.0 ps of hold at ``reg_req`` and -2.3 ps at
@@ -405,33 +408,34 @@ port timing, and timing at other transitions and loads.
 7 Sign-off and its limits
 ==========================
 
-Release 1.2, commit 2549778, is signed off: in a clean clone of it,
+Release 1.3, commit 4429c83, is signed off: in a clean clone of it,
 ``make signoff`` rebuilt the layout and the views and ran the sign-off
-command and the project's own checks, and the release run on the same build
-at fbce84b passed (``runs/signoff_release_1_2.rst``).
+command, the hand-off SDCs and the project's own checks
+(``runs/signoff_release_1_3.rst``), which records the release run on the
+same build too.
 
 ::
 
-  SIGNOFF PASS irec: 29 passed; not applicable: lock, frozen, antenna, levels, record
-  SIGNOFF PASS irec: 31 passed; not applicable: frozen, antenna, levels
+  SIGNOFF PASS irec: 30 passed; not applicable: frozen, antenna, levels, record
 
-Release 1.1 stays signed off at commit 16636e3
+Release 1.2 stays signed off at commit 2549778
+(``runs/signoff_release_1_2.rst``), release 1.1 at 16636e3
 (``runs/signoff_release_1_1.rst``) and release 1.0 at 0d949b8
 (``runs/signoff_release.rst``).
 
-The table gives the worst slack of release 1.2 in each mode
+The table gives the worst slack of release 1.3 in each mode
 and corner, on sign-off's own extraction with 5% OCV. TNS is 0 in every
 mode and corner.
 
 =======  ======  ==============  ==============
 Mode     Corner  Setup           Hold
 =======  ======  ==============  ==============
-func     SS      +30.7 ps        +26.2 ps
-func     TT      +168.8 ps       +15.3 ps
-func     FF      +232.8 ps       +5.8 ps
-shift    SS      +164.1 ps       +26.2 ps
-shift    TT      +410.4 ps       +15.3 ps
-shift    FF      +544.5 ps       +5.8 ps
+func     SS      +30.9 ps        +23.8 ps
+func     TT      +191.6 ps       +12.3 ps
+func     FF      +252.1 ps       +4.6 ps
+shift    SS      +186.2 ps       +23.8 ps
+shift    TT      +423.6 ps       +12.3 ps
+shift    FF      +552.3 ps       +4.6 ps
 =======  ======  ==============  ==============
 
 The sign-off command runs at SS, TT and FF in both modes. These parts of it
@@ -445,9 +449,9 @@ are estimates or partial, and the SoC should know them.
 * LVS traces the connectivity of the layout against the netlist. There is no
   LVS deck of the kit for it.
 * The comparison of the RTL with the netlist is made with ``scan_en`` at 0,
-  so the scan outputs are not compared, and it is not a full proof: 677 of
-  66,997 compare points, among them products of the lanes' edge filter,
-  rest on 64 random runs of 20,000 cycles.
+  so the scan outputs are not compared, and it is not a full proof: 685 of
+  22,033 registers' next states, among them products of the lanes' edge
+  filter, rest on 64 random runs of 20,000 cycles.
 * Power is computed from the activity of a simulation without cell delays,
   so glitch power is left out, and the static drop is taken with ideal
   supplies at the M7 pins.
@@ -624,7 +628,7 @@ A metal-only fix is built by the ECO stage from a patch of the RTL, on
 spare cells and rewired metal alone, and signed off with its own
 configuration, which keeps the base layers, pins and outline of the release
 it starts from. Drills D1 to D3 rehearse the path (Release Notes, section
-1.2, and ``runs/drill_d1.rst`` and ``runs/drill_d3.rst``).
+2.2, and ``runs/drill_d1.rst`` and ``runs/drill_d3.rst``).
 
 The islands fix at speed a change of the ``METAL`` bits and added state and
 logic near the west inputs, as drills D1 and D2 show, and by estimate
@@ -683,3 +687,59 @@ setup margin of a core port is 79.3 ps at ``rec_ready`` (release 1.1:
   and SPEF. The budgets and constraints do not change.
 * Software. The driver can read ``REVISION`` to tell release 1.2 and its
   metal-only successors from release 1.1.
+
+10 Changes from release 1.2
+===========================
+
+Release 1.3 keeps release 1.2's ports, outline, pin places, keep-out,
+supply, port budgets, spare cells and metal-only ECO path. Its LEF is
+release 1.1's, byte for byte. It repairs three faults of release 1.2 and is
+laid out again on all layers, so its timing models, netlist, SPEF and GDS
+are new.
+
+10.1 Register access across a core reset
+----------------------------------------
+
+At release 1.2 a register access in progress when ``rst_n`` fell could be
+acknowledged with its effect lost: a write of ``SCRATCH`` read back the
+reset value, and a read returned the value from before the reset. At
+release 1.3 an access is acknowledged as it was before the reset only if its
+acknowledge had reached the front end's synchronizer before edge E0, and
+``reg_ack`` then rises by the second rising edge of ``reg_clk`` after E0.
+Every other access in progress waits, is acknowledged after edge C0+4 and
+takes effect after the reset, exactly once (section 2.3, and Interface
+Specification, section 8). The port's handshake is unchanged, so the
+register master needs no change. An access made during or just after a core
+reset waits until the bank's hold after the reset has ended (Block
+Specification, section 3.3).
+
+10.2 PICTURES and CUS
+---------------------
+
+``PICTURES`` now counts a picture start descriptor when the port takes it,
+and ``CUS`` a CU when the port sends its last beat. At release 1.2 a picture
+start still waiting in the descriptor buffer was not yet counted, and a last
+beat still waiting in the sample buffer was counted early, so a read while
+a stream was held could be one off. Counts read while the streams are idle
+are the same as at release 1.2.
+
+10.3 Hand-off constraints
+-------------------------
+
+Release 1.2 handed over the constraints that the flow and sign-off read,
+which source a file of the sign-off installation. Release 1.3 hands over one
+SDC for each mode at SS and at FF, each with the budgets and reference pins
+that sign-off used at that corner, and each loads with no other file
+(sections 5.2 and 6.1).
+
+10.4 What the SoC must change
+-----------------------------
+
+* Floorplan. Nothing: the outline, pins and keep-out are release 1.1's.
+* Clocks. The SoC must balance ``clk`` and ``reg_clk`` to the mean
+  arrivals of section 2.1.
+* Timing models and constraints. The SoC must take release 1.3's Liberty
+  models, netlist and SPEF, and read the SDC of the mode and corner that it
+  times. The budgets do not change.
+* Software. ``REVISION`` reads 0x00001300. A driver that reads ``PICTURES``
+  or ``CUS`` while a stream is held now sees the transfers at the ports.

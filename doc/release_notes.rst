@@ -4,12 +4,14 @@ SATSUMA-IREC Release Notes
 
 SATSUMA-IREC (``irec``) is the AVS3 luma intra reconstruction unit of an 8K
 TV decoder SoC, hardened as one flat ASAP7 macro at 1.125 GHz with seven SRAM
-macros and four predictor lanes. It has had three releases, listed in the
+macros and four predictor lanes. It has had four releases, listed in the
 table with the commit of each, its outline and the record of its sign-off.
 
 +---------+---------+------------------------------------+-------------------------------------+
 | Release | Commit  | Outline                            | Sign-off record                     |
 +=========+=========+====================================+=====================================+
+| 1.3     | 4429c83 | 250.020 x 200.070 um, 50,021.5 um2 | ``../runs/signoff_release_1_3.rst`` |
++---------+---------+------------------------------------+-------------------------------------+
 | 1.2     | 2549778 | 250.020 x 200.070 um, 50,021.5 um2 | ``../runs/signoff_release_1_2.rst`` |
 +---------+---------+------------------------------------+-------------------------------------+
 | 1.1     | 16636e3 | 250.020 x 200.070 um, 50,021.5 um2 | ``../runs/signoff_release_1_1.rst`` |
@@ -17,7 +19,141 @@ table with the commit of each, its outline and the record of its sign-off.
 | 1.0     | 0d949b8 | 259.200 x 207.360 um, 53,747.7 um2 | ``../runs/signoff_release.rst``     |
 +---------+---------+------------------------------------+-------------------------------------+
 
-1 Release 1.2
+1 Release 1.3
+=============
+
+Release 1.3 repairs three faults of release 1.2 and is laid out again on all
+layers, on release 1.2's outline, pins, keep-out, spare cells and flow, so
+the SoC takes it without a floorplan change. ``REVISION`` reads 0x00001300.
+The repairs are these.
+
+- A register access in progress at a core reset could be acknowledged with
+  its effect lost, because the bank still performed accesses in the first
+  edges of the reset and its acknowledge crossed to ``reg_ack`` afterwards.
+  The bank now withdraws its acknowledge at edge E0 and holds every access
+  until the front end has dropped its waiting request, so the access is
+  served once after the reset, unless its acknowledge had already reached
+  the front end's synchronizer (Interface Specification, section 8, and
+  Block Specification, section 3.3).
+- ``PICTURES`` and ``CUS`` counted inside the stream buffers. They now count
+  the picture starts taken and the last beats sent at the ports.
+- The hand-off SDCs sourced a file of the sign-off installation. The
+  hand-off now holds one SDC for each mode at SS and FF, with the budgets
+  and reference pins that sign-off used (Integration Notes, sections 5.2 and
+  6.1).
+
+Each fault has a test that fails on release 1.2's RTL or hand-off and passes
+on release 1.3's. The top-level testbench's run ``reset_edges`` failed 10
+of its 305 checks, the register unit test's case ``reset_across_access``
+552 of 5,856 trials, ``make unit-counts`` 9 of 30 reads, and ``make
+check-handoff-sdc`` fails on release 1.2's SDC at its ``source`` line.
+
+Release 1.3 is commit 4429c83. In a clean clone of it, beside the lock of
+the limits, ``make signoff`` rebuilt the design from synthesis to GDS and
+the views, ran the sign-off command with ``--record`` and then the hand-off
+SDCs and the project's own checks, which all passed (94 minutes, 08:39 to
+10:13 on 23 December 2026)::
+
+  SIGNOFF PASS irec: 30 passed; not applicable: frozen, antenna, levels, record
+
+Its final DEF and views equal those of the development build of the same
+RTL, byte for byte, and its LEF is release 1.1's. The figures it wrote are
+in ``../runs/signoff.csv`` from 7184f7c, and the release run on the same
+build is in ``../runs/signoff_release_1_3.rst``.
+
+Hold at FF is +4.6 ps in both modes, below the plan's floor of +5.9 ps. The
+path is ``u_reference.g_file[188].stored[5]`` to
+``u_window.p1_region_inverted[1885]``, a flop driving a flop: the launch
+flop's branch, behind the reference file entry's clock gate, arrives at
+152.1 ps and the capture flop's, behind the window network's region gate
+and three buffer levels, at 181.5 ps (``timing/func/FF/hold.rpt`` of the
+sign-off run). It is the same kind of skew between two gated branches of
+the window network's clock that set release 1.2's +5.8 ps, and the layout
+was not tuned to recover it. Setup at SS in ``func`` is +30.9 ps, above
+release 1.1's +28.8 ps. The port registers of ``clk`` lie within 28.0 ps
+of the mean arrival at SS, against 9.6 ps at release 1.2 and the limit of
+30 ps; the farthest is ``u_residual_buffer.main_data[115]``, the last sink
+of the tree.
+
+The metal-only ECO stage, the drills D1 to D3, their patches in ``eco/``
+and their sign-off configurations stay in the tree for release 1.2's
+layout. They run at commit 4761c23, and their patches do not apply to
+release 1.3's RTL. The record of ``make fixability``
+(``../runs/fixability.rst``) is of release 1.2's RTL.
+
+1.1 Placement by unit
+---------------------
+
+The figure shows the placed cells of release 1.3 by unit.
+
+.. figure:: ../runs/floorplan.png
+   :width: 840px
+   :alt: Placed cells of irec by unit at release 1.3
+
+   Placed cells of irec by unit at release 1.3, with the spare cell islands
+   in black, the macros, keep-out, pins and the regions of the reference
+   file and window network.
+
+The picture, the routed layout (``../runs/layout.png``) and the congestion
+map (``../runs/congestion.png``) are drawn by ``make layout_picture`` from
+the build of ``make signoff`` in a clean clone of commit 4429c83. Release
+1.2's are kept as ``../runs/*_1_2.png``.
+
+1.2 Release 1.2 against release 1.3
+-----------------------------------
+
+The table compares release 1.2's ``make signoff`` with release 1.3's
+(signoff_1_3, ``../runs/signoff_release_1_3.rst``).
+
++----------------------------+------------------------------+------------------------------+
+| Figure                     | Release 1.2 (2549778)        | Release 1.3 (4429c83)        |
++============================+==============================+==============================+
+| Synthesized cells          | 72,557                       | 72,720                       |
++----------------------------+------------------------------+------------------------------+
+| Registers                  | 21,957                       | 21,965                       |
++----------------------------+------------------------------+------------------------------+
+| Placed cells               | 85,103, 2,047 spares         | 84,722, 2,047 spares         |
++----------------------------+------------------------------+------------------------------+
+| Cell area, SRAM area       | 14,982.7 um2, 9,831.4 um2    | 15,023.1 um2, 9,831.4 um2    |
++----------------------------+------------------------------+------------------------------+
+| Utilization                | 49.98%                       | 50.06%                       |
++----------------------------+------------------------------+------------------------------+
+| Setup, ``func``, SS/TT/FF  | +30.7 / +168.8 / +232.8 ps   | +30.9 / +191.6 / +252.1 ps   |
++----------------------------+------------------------------+------------------------------+
+| Hold, both modes, SS/TT/FF | +26.2 / +15.3 / +5.8 ps      | +23.8 / +12.3 / +4.6 ps      |
++----------------------------+------------------------------+------------------------------+
+| Setup, ``shift``, SS/TT/FF | +164.1 / +410.4 / +544.5 ps  | +186.2 / +423.6 / +552.3 ps  |
++----------------------------+------------------------------+------------------------------+
+| ``clk`` port registers     | within 9.6 ps (SS)           | within 28.0 ps (SS)          |
+| from the mean arrival      |                              |                              |
++----------------------------+------------------------------+------------------------------+
+| Power at TT, ``workload``, | 66.29 mW                     | 66.31 mW                     |
+| an estimate                |                              |                              |
++----------------------------+------------------------------+------------------------------+
+| Static IR drop, estimate   | 0.74%                        | 0.70%                        |
++----------------------------+------------------------------+------------------------------+
+| Congestion, window region, | 14.2 / 22.6 / 29.3 / 18.8%   | 15.5 / 22.5 / 30.8 / 18.5%   |
+| M2 / M3 / M4 / M5          |                              |                              |
++----------------------------+------------------------------+------------------------------+
+| Wire length                | 778,876 um                   | 770,654 um                   |
++----------------------------+------------------------------+------------------------------+
+| SLVT share                 | 8.9% of 85,103 cells         | 8.9% of 84,722 cells         |
++----------------------------+------------------------------+------------------------------+
+| Router violations, DRC     | 0, 0                         | 0, 0 (sampled)               |
++----------------------------+------------------------------+------------------------------+
+| Mutants, all and control   | 29 of 30, 19 of 20           | 28 of 30, 19 of 20           |
++----------------------------+------------------------------+------------------------------+
+| Turnaround, throughput     | 10 cycles, 255 and 91 cycles | 10 cycles, 255 and 91 cycles |
++----------------------------+------------------------------+------------------------------+
+
+The new survivor of the mutant draw, 9, holds the register bank's hold
+flags in their handshake reset. The locked top-level testbench does not
+catch it, and the register unit test does (``../runs/ci_time.rst``, section
+7). Survivor 106 holds a tile flag of reconstruction's last-beat logic at
+1; the control unit test passes with it at 4 lanes (seeds 1 and 2), and no
+output change was shown.
+
+2 Release 1.2
 =============
 
 Release 1.2 prepares the block for fixes in metal alone, at release 1.1's
@@ -62,14 +198,14 @@ Drills D1 and D2 pass their whole sign-offs on the release's spare mix
 (``../runs/drill_d1.rst``). Drill D3 misses setup at SS in all three of its
 metal-only attempts (``../runs/drill_d3.rst``), so the release's
 metal-only path does not fix every planted fault at speed. The open item
-stands in ``../tb/pending`` and in section 1.2.
+stands in ``../tb/pending`` and in section 2.2.
 
-1.1 Placement by unit
+2.1 Placement by unit
 ---------------------
 
 The figure shows the placed cells of release 1.2 by unit.
 
-.. figure:: ../runs/floorplan.png
+.. figure:: ../runs/floorplan_1_2.png
    :width: 840px
    :alt: Placed cells of irec by unit at release 1.2
 
@@ -77,7 +213,7 @@ The figure shows the placed cells of release 1.2 by unit.
    in black, the macros, keep-out, pins and the regions of the reference
    file and window network.
 
-The picture and the routed layout (``../runs/layout.png``) are of release
+The picture and the routed layout (``../runs/layout_1_2.png``) are of release
 1.2, drawn by ``make layout_picture`` from the build of commit 2549778,
 whose final DEF equals that of ``make signoff`` in a clean clone of the
 same commit byte for byte (``../runs/signoff_release_1_2.rst``). The
@@ -92,7 +228,7 @@ Release 1.1's pictures are kept as ``../runs/layout_1_1.png``,
 ``../runs/floorplan_1_1.png`` and ``../runs/congestion_1_1.png``, and
 release 1.0's as ``../runs/*_1_0.png``.
 
-1.2 Drills
+2.2 Drills
 ----------
 
 Each drill rehearses a metal-only fix on release 1.2, with a planted fault
@@ -145,7 +281,7 @@ first candidate was signed off in an earlier checkout whose history did not
 land here. Its record is not kept, and every figure above is of the
 release's mix.
 
-1.3 Fixability of the planted faults
+2.3 Fixability of the planted faults
 ------------------------------------
 
 Each planted fault was synthesized against release 1.2's RTL and compared
@@ -189,7 +325,7 @@ term from the job start, and that for ``columns_not_exchanged`` on the
 register's slack in release 1.2's layout against a detour of two spare
 gates to island 07_05. No layout of either fix was built.
 
-1.4 Release 1.1 against release 1.2
+2.4 Release 1.1 against release 1.2
 -----------------------------------
 
 The table compares release 1.1's release run with release 1.2's ``make
@@ -255,7 +391,7 @@ signoff`` in a clean clone (signoff_1_2, ``../runs/signoff_release_1_2.rst``).
 |                            |                          | HOME, beside the release run |                    |
 +----------------------------+--------------------------+------------------------------+--------------------+
 
-2 Release 1.1
+3 Release 1.1
 =============
 
 Release 1.1 is commit 16636e3, and its figures come from that commit. In a
@@ -270,7 +406,7 @@ changes documents only.
 
 Release 1.1 recovers area in the units that each job uses for a few
 cycles, at the same function, throughput, turnaround and timing. Its RTL is
-frozen at 4b578e4 and its outline at 8182116 (section 4.2), and the locked
+frozen at 4b578e4 and its outline at 8182116 (section 5.2), and the locked
 limits hold the outline as a window of 50,021.0 to 50,022.0 um2. It was
 closed on that outline by three changes to the flow, each made at the cause
 that the first full pass showed (``../runs/pass_1_1.rst``, run B, and
@@ -301,7 +437,7 @@ C, and equalled those that the release's clean build made, byte for byte.
 ``../runs/signoff.csv`` held the figures written by ``--record``, which the
 release run found within their bounds. The pending list was empty.
 
-2.1 Release 1.0 against release 1.1
+3.1 Release 1.0 against release 1.1
 -----------------------------------
 
 The table compares release 1.0 with release 1.1.
@@ -363,7 +499,7 @@ The table compares release 1.0 with release 1.1.
 |                            |                            | run                        |                      |
 +----------------------------+----------------------------+----------------------------+----------------------+
 
-2.2 Closed and open in release 1.1
+3.2 Closed and open in release 1.1
 ----------------------------------
 
 Closed in release 1.1:
@@ -392,7 +528,7 @@ Open in release 1.1:
 - CI takes 26 to 32 min against the aim of 20, most of it in the
   testbench's build and sign-off's function checks.
 
-3 Release 1.0
+4 Release 1.0
 =============
 
 Release 1.0 is commit 0d949b8, and its figures come from that commit. In a
@@ -408,7 +544,7 @@ script, and both gave the same figures. The release run passed again on the
 same build at f3f2975, the commit that records the release (``SIGNOFF PASS
 irec: 31 passed``).
 
-3.1 Closed and open in release 1.0
+4.1 Closed and open in release 1.0
 ----------------------------------
 
 Closed in this release: the RTL comparison passes, the reference file holds
@@ -445,7 +581,7 @@ Open, with their reasons in the documents named:
   the reference file's size is derived from the model and the computation
   directions (Luma Intra Prediction, section 3.5).
 
-3.2 Targets of release 1.0
+4.2 Targets of release 1.0
 --------------------------
 
 The table lists the targets of the specification against the figures of
@@ -492,10 +628,10 @@ release 1.0, commit 0d949b8, with the run in ``../runs/`` that gave each.
 |                            |                            | 89,486 synthesized             |                 |
 +----------------------------+----------------------------+--------------------------------+-----------------+
 
-4 RTL freeze
+5 RTL freeze
 ============
 
-4.1 Release 1.2
+5.1 Release 1.2
 ---------------
 
 Release 1.2 keeps release 1.1's frozen RTL but for one change, whose reason
@@ -511,7 +647,7 @@ apart by software. The table gives the change.
 |          | instances                                | review ER-1)                                     |
 +----------+------------------------------------------+--------------------------------------------------+
 
-4.2 Release 1.1
+5.2 Release 1.1
 ---------------
 
 The RTL of release 1.1 is frozen at commit 4b578e4 (``LANES`` = 4). The
@@ -572,7 +708,7 @@ there). The table lists them.
 |           |                                              | and the block grew to 73,597 cells           |
 +-----------+----------------------------------------------+----------------------------------------------+
 
-4.3 Release 1.0
+5.3 Release 1.0
 ---------------
 
 The RTL of release 1.0 was frozen at commit 02568d9 (``LANES`` = 4). The

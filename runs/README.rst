@@ -36,7 +36,10 @@ patch, and name the commit whose tree built the ECO. D2 base is drill D2's
 faulted layout before its ECO. The ``sign-off slack`` rows are of ``--only
 slack``, and their overflow is the base's. The rows of `ci_time`_ are CI in
 a clean clone before (A) and after (B) its steps ran side by side, 880 s and
-461 s, both 15 of 15. CI's flow ends at global placement, and the record
+461 s, both 15 of 15, and (C) CI at 3f01af7 with the unit tests, 19 of 19
+in 811 s. The rows of `signoff_rel_1_3`_ are release 1.3's, the preview
+``--only slack,clocks,electrical,crossings`` run on the development build
+(P) and ``make signoff`` in a clean clone of 4429c83. CI's flow ends at global placement, and the record
 gives no timing figure.
 
 ======================  ==========  ===========  ==========  =========  ======  ========  ===  ===========
@@ -92,6 +95,10 @@ Run                     RTL         Stage        WNS (ps)    TNS (ns)   Hold    
                                     slack
 `ci_time`_ (A)          9fdfdb6     CI           --          --         --      --        --   --
 `ci_time`_ (B)          9fdfdb6     CI           --          --         --      --        --   --
+`signoff_rel_1_3`_ (P)  bae237a     sign-off     +30.9       0.0        +4.6    0         --   --
+                                    slack
+`signoff_rel_1_3`_      bae237a     sign-off     +30.9       0.0        +4.6    0         0    24,855
+`ci_time`_ (C)          bae237a     CI           --          --         --      --        --   --
 ======================  ==========  ===========  ==========  =========  ======  ========  ===  ===========
 
 .. _synth_first: synth_first.rst
@@ -119,3 +126,4 @@ Run                     RTL         Stage        WNS (ps)    TNS (ns)   Hold    
 .. _drill_d1: drill_d1.rst
 .. _drill_d3: drill_d3.rst
 .. _ci_time: ci_time.rst
+.. _signoff_rel_1_3: signoff_release_1_3.rst

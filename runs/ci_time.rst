@@ -143,3 +143,39 @@ set it aside by its rule for RAM idle pins and drew mutant 31 (the clock of a
 sample clock gate inverted), which survived. Mutant 104 survived in both. All other
 step results, including the 27 bad-input cases, the early sign-off items and
 the equivalence verdict, were the same.
+
+7 Unit tests in CI
+==================
+
+At 3f01af7 CI gained the steps ``unit-control``, ``unit-periphery`` and
+``unit-prediction``, which start when the equivalence proof ends, and
+``unit-counts``. In a clean clone with an empty HOME, beside a sign-off run
+of ``--only slack,clocks,electrical,crossings`` on 6 jobs, ``.ci/run``
+passed 19 of 19 steps in 811 s, within the aim of 1,200 s. The load average
+rose from 4.4 to 8.0 over the run. Lines of the run:
+
+.. code-block:: text
+
+   PASS   signoff-function      716 s       0 s  build/flow/ci/signoff-function.log
+   PASS   bench-probes          805 s       0 s  build/flow/ci/bench-probes.log
+   PASS   unit-counts             7 s       0 s  build/flow/ci/unit-counts.log
+   PASS   unit-control          221 s     306 s  build/flow/ci/unit-control.log
+   PASS   unit-periphery        235 s     306 s  build/flow/ci/unit-periphery.log
+   PASS   unit-prediction       141 s     306 s  build/flow/ci/unit-prediction.log
+   PASS   early                 532 s     195 s  build/flow/ci/early.log
+   ci: 811 s in all
+   19 passed, 0 failed
+
+The testbench build still bounds the run (805 s here, against 413 to 461 s
+without the sign-off run beside it). The function sign-off's mutant draw on
+the repaired RTL caught 28 of 30 (93.3%, at least 85%) and 19 of 20 in
+control (95%, at least 70%). Survivor 9 holds the register bank's hold flags
+in their handshake reset (``handshake_reset_n`` stuck at 0 in the process of
+``u_registers.closing``), so a core reset no longer holds the bank. The
+top-level testbench, which is locked, does not catch it. The register unit
+test does: on a copy of the RTL with that change, its case
+``reset_across_access`` failed with accesses acknowledged at ``reg_clk``
+edge E0+3 and lost, and ``reset_after_acknowledge`` failed too, 2,792
+errors in all. Survivor 15 is the read enable of residual bank 0 held at 1,
+as before, and survivor 106 a tile flag of reconstruction's last-beat
+logic held at 1.
