@@ -132,10 +132,16 @@ The same clone, at 7184f7c with the recorded figures, ran ``signoff run
 signoff/irec.toml --release --out build/signoff/release -j 6`` on the same
 build from 11:02. Its result is given below, or stated as not finished.
 
-When this record was written the run had passed every check it had
-finished, up to ``sdc`` at 4,106 s (lock 3 of 3, rebuilt 3 of 3, slack 36 of
-36), and drc, mutants, goals, faults and record were still running. Its
-verdict is not part of this record.
+It ended at 12:28 (86 minutes)::
+
+  PASS  rebuilt      3 of 3 items passed, 2 s
+  PASS  lock         3 of 3 items passed, 3 s
+  PASS  slack        36 of 36 items passed, 2230 s
+  PASS  mutants      2 of 2 items passed, 4392 s
+  PASS  goals        5 of 5 items passed, 0 s
+  PASS  faults       5 of 5 items passed, 480 s
+  PASS  record       22 of 22 items passed, 0 s
+  SIGNOFF PASS irec: 31 passed; not applicable: frozen, antenna, levels
 
 6 Not run
 =========

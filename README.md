@@ -20,7 +20,7 @@ The table lists the specification's targets against release 1.3, commit
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, lock 3 of 3, with the project's own checks passing | signoff_1_3 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, lock 3 of 3, with the project's own checks passing; release run SIGNOFF PASS, 31 checks, record 22 of 22 | signoff_1_3 |
 | Setup at SS, 0.63 V, 100 C, 1.125 GHz, `func` | slack of 0 or more | +30.9 ps, TNS 0 | signoff_1_3 |
 | Hold at SS, TT and FF, both modes | slack of 0 or more | +4.6 ps (FF, both modes) | signoff_1_3 |
 | Subpartition turnaround | at most 10 cycles | 10 cycles, case `turnaround_kinds` | bench run `workload` in signoff_1_3 |
@@ -84,8 +84,9 @@ from `$FLOW_HOME`, whose default is set in `tools/tools.mk`.
 Release 1.3 (commit 4429c83) is signed off: `make signoff` in a clean clone
 beside the lock of the limits gave `SIGNOFF PASS irec: 30 passed` with the
 project's own checks, the hand-off SDC check among them, passing
-(`runs/signoff_release_1_3.rst`, which also gives the release run on the
-same build). It repairs three faults of release 1.2, each with a test that
+(`runs/signoff_release_1_3.rst`), and the release run on the same build
+at 7184f7c gave `SIGNOFF PASS irec: 31 passed` with lock 3 of 3 and
+record 22 of 22. It repairs three faults of release 1.2, each with a test that
 fails on release 1.2:
 
 | Fault of release 1.2 | Repair | Test |
