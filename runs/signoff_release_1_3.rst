@@ -132,7 +132,7 @@ The same clone, at 7184f7c with the recorded figures, ran ``signoff run
 signoff/irec.toml --release --out build/signoff/release -j 6`` on the same
 build from 11:02. Its result is given below, or stated as not finished.
 
-It ended at 12:28 (86 minutes)::
+It ended at 12:23 (81 minutes)::
 
   PASS  rebuilt      3 of 3 items passed, 2 s
   PASS  lock         3 of 3 items passed, 3 s
