@@ -556,8 +556,9 @@ before it have been reconstructed, so a later job reads the earlier jobs of
 its own CU as neighbors.
 
 The decoding process codes no IPF flag for a CU with a split. A descriptor
-with ``ipf`` set and a split other than 0 is treated as an illegal field:
-the flag is replaced by 0 and ``ERROR.ILLEGAL_FIELD`` is set.
+with ``ipf`` set and a split that, after replacement (Interface
+Specification, section 3), is not 0 is treated as an illegal field: the flag
+is replaced by 0 and ``ERROR.ILLEGAL_FIELD`` is set.
 
 11 Choices
 ==========
@@ -572,7 +573,8 @@ or are left open by the interface, and were decided as stated.
   named in section 1.
 * A picture is one patch, so availability stops only at the picture edges.
 * The largest derived-tree size is 64.
-* ``ipf`` with a split is an illegal field (section 10.2).
+* ``ipf`` with a split, after replacement, is an illegal field (section
+  10.2).
 * A descriptor of kind 2 or 3 sets ``ERROR.RESERVED_KIND`` also when it is
   discarded during realignment.
 * After a ``MARKER`` error on a beat with ``res_first`` where none was
